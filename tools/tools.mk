@@ -1,0 +1,52 @@
+# programs
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+
+# Runs repeat exactly only at a fixed thread count, so every tool gets this one number.
+THREADS := 5
+
+# synthesis
+# $(call synthesize,TOP,FOLDER,SOURCES,SDC,LIBERTY,LEF,DONT_USE,BLACK_BOXES)
+# writes FOLDER/TOP.v, FOLDER/TOP.sdc (a copy), cell counts and reports; the log is FOLDER/synth.log
+synthesize = mkdir -p $(2) && \
+  env SYNTH_TOP='$(strip $(1))' SYNTH_OUT='$(strip $(2))' SYNTH_FILES='$(strip $(3))' \
+      SYNTH_SDC='$(strip $(4))' SYNTH_SDC_DIRS='$(SDC_HELPER_DIR)' SYNTH_LIBS='$(strip $(5))' \
+      SYNTH_LEFS='$(strip $(6))' SYNTH_DONT_USE='$(strip $(7))' SYNTH_BLACKBOXES='$(strip $(8))' \
+      SYNTH_THREADS=$(THREADS) \
+  $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; false; }
+
+# place and route in OpenROAD-flow-scripts
+# $(call place_and_route,DESIGN,CONFIG,WORK_HOME,NETLIST,SDC,TARGETS)
+# The netlist and SDC go in as the flow's synthesis results and are marked old, so that the flow does not
+# synthesize again. Because of that mark a new netlist does not remake later stages: clear WORK_HOME first.
+flow_results = $(abspath $(2))/results/$(PLATFORM)/$(1)/base
+place_and_route = mkdir -p $(call flow_results,$(1),$(3)) && \
+  cp -p $(4) $(call flow_results,$(1),$(3))/1_2_yosys.v && \
+  cp -p $(5) $(call flow_results,$(1),$(3))/1_2_yosys.sdc && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
+    WORK_HOME=$(abspath $(3)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(4)) \
+    -o $(call flow_results,$(1),$(3))/1_2_yosys.v \
+    -o $(call flow_results,$(1),$(3))/1_2_yosys.sdc \
+    $(6)
+
+# a layout database as DEF, for sign-off and pictures
+# $(call write_def,ODB,DEF)
+write_def = env LAYOUT_DB=$(1) LAYOUT_DEF=$(2) \
+  $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit flow/common/write_def.tcl > $(2).log 2>&1 \
+  || { tail -20 $(2).log; false; }
+
+# a Tcl script on a layout database
+LAYOUT_SHELL := $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+# $(call layout_script,SCRIPT,LOG)
+layout_script = $(LAYOUT_SHELL) $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
+
+# simulation
+# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# equivalence
+# $(call prove_equal,FOLDER,JOB) runs in the real folder, with its inputs one folder below
+prove_equal = cd $(realpath $(1)) && $(EQCHECK) --config $(2)
