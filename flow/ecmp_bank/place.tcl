@@ -1,0 +1,2 @@
+source flow/common/scan_stitch.tcl
+estimate_parasitics -placement
