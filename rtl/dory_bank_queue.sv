@@ -1,0 +1,143 @@
+module dory_bank_queue
+  import ecmp_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      admit,
+  input  logic [LANES*BANKS-1:0]    head_target,
+  input  logic [LANES*2-1:0]        head_offset,
+  input  logic [BANKS*3-1:0]        head_count,
+  input  logic [LANES*SET_W-1:0]    head_set,
+  input  logic [LANES*BUCKET_W-1:0] head_bucket,
+  input  logic [LANES*SIG_W-1:0]    head_sig,
+  input  logic [LANES*GROUP_W-1:0]  head_group,
+  input  logic [LANES*GAP_W-1:0]    head_gap,
+  output logic [3:0]                count,
+  input  logic                      launch_free,
+  input  logic                      read_request,
+  input  logic [WORD_ADDR_W-1:0]    read_addr,
+  output logic                      read_taken,
+  output logic                      issue_valid,
+  output logic                      issue_read,
+  output logic [TAG_W-1:0]          issue_tag,
+  output logic [SIG_W-1:0]          issue_sig,
+  output logic [GROUP_W-1:0]        issue_group,
+  output logic [SET_W-1:0]          issue_set,
+  output logic [BUCKET_W-1:0]       issue_bucket,
+  output logic [GAP_W-1:0]          issue_gap
+);
+
+  localparam int DEPTH = 8;
+
+  typedef struct packed {
+    logic [SIG_W-1:0]    sig;
+    logic [GROUP_W-1:0]  group;
+    logic [SET_W-1:0]    set;
+    logic [BUCKET_W-1:0] bucket;
+    logic [GAP_W-1:0]    gap;
+  } operation_t;
+
+  operation_t lane_op [LANES];
+  logic [2:0] tail;
+  logic [2:0] head;
+  logic [2:0] arrivals;
+  logic       pop;
+  operation_t entry [DEPTH];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign lane_op[i].sig = head_sig[SIG_W*i +: SIG_W];
+    assign lane_op[i].group = head_group[GROUP_W*i +: GROUP_W];
+    assign lane_op[i].set = head_set[SET_W*i +: SET_W];
+    assign lane_op[i].bucket = head_bucket[BUCKET_W*i +: BUCKET_W];
+    assign lane_op[i].gap = head_gap[GAP_W*i +: GAP_W];
+  end
+
+  // crossbar into the queue entries
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [LANES-1:0] lane_hit;
+    logic             entry_clk;
+    operation_t       next;
+
+    for (genvar i = 0; i < LANES; i++) begin : g_hit
+      assign lane_hit[i] = admit && head_target[BANKS*i + BANK] && tail + {1'b0, head_offset[2*i +: 2]} == 3'(e);
+    end
+
+    always_comb begin
+      next = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (lane_hit[i]) begin
+          next = next | lane_op[i];
+        end
+      end
+    end
+
+    cell_clock_gate u_gate (
+      .clk(clk),
+      .enable(|lane_hit),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    operation_t stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= next;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  // occupancy
+  assign arrivals = admit ? head_count[3*BANK +: 3] : 3'd0;
+  assign pop = count != 4'd0 && !launch_free;
+  assign read_taken = count == 4'd0 && !launch_free && read_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      tail <= '0;
+      head <= '0;
+    end else begin
+      count <= count + {1'b0, arrivals} - {3'b000, pop};
+      tail <= tail + arrivals;
+      head <= head + {2'b00, pop};
+    end
+  end
+
+  // issue register, tag unused because every bank answers in order
+  assign issue_tag = '0;
+
+  logic       issue_clk;
+  operation_t read_op;
+
+  assign read_op.sig = '0;
+  assign read_op.group = read_addr[WORD_ADDR_W-1 -: GROUP_W];
+  assign read_op.set = '0;
+  assign read_op.bucket = {read_addr[2:0], 3'b000};
+  assign read_op.gap = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_read <= 1'b0;
+    end else begin
+      issue_valid <= pop || read_taken;
+      issue_read <= read_taken;
+    end
+  end
+
+  cell_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(pop || read_taken),
+    .test_enable(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    {issue_sig, issue_group, issue_set, issue_bucket, issue_gap} <= pop ? entry[head] : read_op;
+  end
+
+endmodule
