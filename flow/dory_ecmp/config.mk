@@ -1,0 +1,43 @@
+export DESIGN_NAME = dory_ecmp
+export DESIGN_NICKNAME = dory_ecmp
+export PLATFORM = asap7
+
+# libraries and corner
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB_SLOW)
+export SDC_FILE = constraints/dory_ecmp/func.sdc
+
+# outline
+# The width holds four partitions, three 12 um channels and 7 um at each side. The height holds the
+# 40 um strip, two partitions, the 12 um middle channel and 8 um at the south edge. The partition's
+# size is read from its abstract.
+BANK_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BANK_LEF))
+DIE_WIDTH := $(shell echo $(BANK_SIZE) | awk '{ printf "%.3f", int((4 * $$1 + 3 * 12 + 2 * 7) / 0.432 + 0.999) * 0.432 }')
+DIE_HEIGHT := $(shell echo $(BANK_SIZE) | awk '{ printf "%.3f", int((40 + 2 * $$2 + 12 + 8) / 0.27 + 0.999) * 0.27 }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_WIDTH) | awk '{ printf "%.3f", $$1 - 1.08 }') $(shell echo $(DIE_HEIGHT) | awk '{ printf "%.3f", $$1 - 1.08 }')
+
+# floorplan
+export FOOTPRINT_TCL = flow/dory_ecmp/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/dory_ecmp/partitions.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = flow/dory_ecmp/tapcell.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export PDN_TCL = flow/dory_ecmp/power.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/dory_ecmp/regions.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/dory_ecmp/crossings.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = flow/dory_ecmp/repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/dory_ecmp/legalized.tcl

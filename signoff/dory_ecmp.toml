@@ -1,0 +1,62 @@
+include = "signoff/dory_ecmp.limits.toml"
+design = "design.json"
+
+[vars]
+bank_views = "build/bank/views"
+
+[files]
+synth = "build/top/synth/dory_ecmp.v"
+def = "build/top/3_place.def"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "ecmp_bank"
+lef = "$bank_views/ecmp_bank.lef"
+gds = "$bank_views/ecmp_bank.gds"
+lib = { slow = "$bank_views/ecmp_bank_slow.lib", typical = "$bank_views/ecmp_bank_typical.lib", fast = "$bank_views/ecmp_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dory_ecmp/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dory_ecmp/shift.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched by location after the first placement, and the RTL ties the top's scan outputs low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in test, and the tester keeps both resets released while it shifts"
+
+# ahb bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.ack", "init_done"]
+reason = "four-phase request and acknowledge of the bridge, and the core-ready status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.send_write", "u_bridge.send_addr", "u_bridge.send_wdata", "u_bridge.send_word", "u_bridge.reply"]
+reason = "held by the sender from before its request edge until the acknowledge returns, and taken only under the synchronized handshake"
