@@ -3,22 +3,20 @@ module dory_admission
 (
   input  logic               head_valid,
   input  logic [BANKS*3-1:0] head_count,
-  input  logic [BANKS*4-1:0] queue_count,
+  input  logic [BANKS*4-1:0] queue_space,
+  input  logic [BANKS*3-1:0] arrived,
   input  logic [BANKS*5-1:0] credit,
   input  logic               record_room,
   output logic               admit
 );
 
-  localparam int QUEUE_DEPTH = 8;
-
   logic [BANKS-1:0] bank_ok;
 
+  // queue space and credit leave out the beat admitted at the last edge
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [4:0] need;
-    logic [4:0] after;
-    assign need = {2'b00, head_count[3*b +: 3]};
-    assign after = {1'b0, queue_count[4*b +: 4]} + need;
-    assign bank_ok[b] = after <= 5'(QUEUE_DEPTH) && credit[5*b +: 5] >= need;
+    logic [3:0] need;
+    assign need = {1'b0, head_count[3*b +: 3]} + {1'b0, arrived[3*b +: 3]};
+    assign bank_ok[b] = need <= queue_space[4*b +: 4] && {1'b0, need} <= credit[5*b +: 5];
   end
 
   assign admit = head_valid && record_room && (&bank_ok);

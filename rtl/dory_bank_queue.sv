@@ -7,15 +7,15 @@ module dory_bank_queue
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      admit,
-  input  logic [LANES*BANKS-1:0]    head_target,
-  input  logic [LANES*2-1:0]        head_offset,
+  input  logic [LANES*2-1:0]        head_steer,
   input  logic [BANKS*3-1:0]        head_count,
   input  logic [LANES*SET_W-1:0]    head_set,
   input  logic [LANES*BUCKET_W-1:0] head_bucket,
   input  logic [LANES*SIG_W-1:0]    head_sig,
   input  logic [LANES*GROUP_W-1:0]  head_group,
   input  logic [LANES*GAP_W-1:0]    head_gap,
-  output logic [3:0]                count,
+  output logic [3:0]                space,
+  output logic [2:0]                arrived,
   input  logic                      launch_free,
   input  logic                      read_request,
   input  logic [WORD_ADDR_W-1:0]    read_addr,
@@ -43,8 +43,8 @@ module dory_bank_queue
   operation_t lane_op [LANES];
   logic [2:0] tail;
   logic [2:0] head;
-  logic [2:0] arrivals;
   logic       pop;
+  logic [3:0] count;
   operation_t entry [DEPTH];
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -56,27 +56,21 @@ module dory_bank_queue
   end
 
   // crossbar into the queue entries
+  // Entry e takes arrival e - tail, and the ingress buffer already holds the lane of each
+  // arrival, so admit only enables the entry clocks and never steers the data.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic [LANES-1:0] lane_hit;
-    logic             entry_clk;
-    operation_t       next;
+    logic [2:0] arrival;
+    logic [1:0] lane;
+    logic       load;
+    logic       entry_clk;
 
-    for (genvar i = 0; i < LANES; i++) begin : g_hit
-      assign lane_hit[i] = admit && head_target[BANKS*i + BANK] && tail + {1'b0, head_offset[2*i +: 2]} == 3'(e);
-    end
-
-    always_comb begin
-      next = '0;
-      for (int i = 0; i < LANES; i++) begin
-        if (lane_hit[i]) begin
-          next = next | lane_op[i];
-        end
-      end
-    end
+    assign arrival = 3'(e) - tail;
+    assign lane = head_steer[2*arrival[1:0] +: 2];
+    assign load = admit && arrival < head_count[3*BANK +: 3];
 
     cell_clock_gate u_gate (
       .clk(clk),
-      .enable(|lane_hit),
+      .enable(load),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -84,25 +78,35 @@ module dory_bank_queue
     operation_t stored;
 
     always_ff @(posedge entry_clk) begin
-      stored <= next;
+      stored <= lane_op[lane];
     end
 
     assign entry[e] = stored;
   end
 
   // occupancy
-  assign arrivals = admit ? head_count[3*BANK +: 3] : 3'd0;
-  assign pop = count != 4'd0 && !launch_free;
-  assign read_taken = count == 4'd0 && !launch_free && read_request;
+  // The last admission is held apart in arrived and added a cycle later, to keep admit off
+  // the adders. The count and the space here leave it out.
+  logic       occupied;
+  logic [2:0] beat_count;
+
+  assign beat_count = head_count[3*BANK +: 3];
+  assign occupied = count != 4'd0 || arrived != 3'd0;
+  assign pop = occupied && !launch_free;
+  assign read_taken = !occupied && !launch_free && read_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      space <= 4'(DEPTH);
+      arrived <= '0;
       tail <= '0;
       head <= '0;
     end else begin
-      count <= count + {1'b0, arrivals} - {3'b000, pop};
-      tail <= tail + arrivals;
+      count <= count + {1'b0, arrived} - {3'b000, pop};
+      space <= space - {1'b0, arrived} + {3'b000, pop};
+      arrived <= admit ? beat_count : 3'd0;
+      tail <= admit ? tail + beat_count : tail;
       head <= head + {2'b00, pop};
     end
   end
@@ -136,8 +140,9 @@ module dory_bank_queue
     .gated_clk(issue_clk)
   );
 
+  // The register loads only at a pop or a read, and the occupancy alone tells them apart.
   always_ff @(posedge issue_clk) begin
-    {issue_sig, issue_group, issue_set, issue_bucket, issue_gap} <= pop ? entry[head] : read_op;
+    {issue_sig, issue_group, issue_set, issue_bucket, issue_gap} <= occupied ? entry[head] : read_op;
   end
 
 endmodule

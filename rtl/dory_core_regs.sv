@@ -82,37 +82,56 @@ module dory_core_regs
   endfunction
 
   // the bridge holds the command fields until the next command
-  op_t         op;
-  logic        busy;
-  logic        read_sent;
-  logic [11:0] op_addr;
-  logic [31:0] op_wdata;
+  op_t              op;
+  logic             busy;
+  logic             read_sent;
+  logic             gap_sent;
+  logic             gap_taken;
+  logic             gap_done;
+  logic [11:0]      op_addr;
+  logic [31:0]      op_wdata;
 
-  assign op = decode(command_addr, command_write);
   assign op_addr = command_addr;
   assign op_wdata = command_wdata;
   assign bucket_word = command_word;
+
+  // The operation is decoded into a register as the command arrives, and the strobes start from it.
+  always_ff @(posedge clk) begin
+    if (command) begin
+      op <= decode(command_addr, command_write);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       read_sent <= 1'b0;
+      gap_sent <= 1'b0;
+      gap_taken <= 1'b0;
+      gap_done <= 1'b0;
     end else begin
       if (command) begin
         busy <= 1'b1;
         read_sent <= 1'b0;
+        gap_sent <= 1'b0;
       end else if (complete) begin
         busy <= 1'b0;
       end
       if (bucket_read_taken) begin
         read_sent <= 1'b1;
       end
+      if (gap_borrow) begin
+        gap_sent <= 1'b1;
+      end
+      // the borrowed port answers the edge after the borrow, and the table registers it
+      gap_taken <= gap_borrow;
+      gap_done <= gap_taken;
     end
   end
 
   // strobes
   assign gap_group = op_addr[8:2];
-  assign gap_request = busy && op == OP_GAP_READ;
+  assign gap_request = busy && op == OP_GAP_READ && !gap_sent;
   assign gap_write = busy && op == OP_GAP_WRITE;
   assign gap_write_value = op_wdata[GAP_W-1:0];
   assign down_next_hop = op_wdata[NEXT_HOP_W-1:0];
@@ -185,15 +204,21 @@ module dory_core_regs
   logic [1:0]       pending_take;
   logic             bucket_grant;
   logic [7:0]       measured;
+  logic             landed_rebalance;
+  logic             landed_partial;
+  logic [7:0]       landed_latency;
 
   assign bucket_grant = rebalance_grant || bucket_write_grant;
-  assign measured = cycle - pending_stamp[pending_take] - 8'd2;
+  // Less the return and landing stages that the pulses pass after the landing. The largest is
+  // kept an edge after the pulses, to keep the compare apart from the subtraction.
+  assign measured = cycle - pending_stamp[pending_take] - 8'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle <= '0;
       pending_push <= '0;
       pending_take <= '0;
+      landed_rebalance <= 1'b0;
       latency_max <= '0;
     end else begin
       cycle <= cycle + 8'd1;
@@ -202,15 +227,18 @@ module dory_core_regs
       end
       if (|write_done) begin
         pending_take <= pending_take + 2'd1;
-        if (pending_rebalance[pending_take]) begin
-          if (!(&write_done)) begin
-            latency_max <= 8'hFF;
-          end else if (measured > latency_max) begin
-            latency_max <= measured;
-          end
+      end
+      landed_rebalance <= |write_done && pending_rebalance[pending_take];
+      if (landed_rebalance) begin
+        if (landed_partial) begin
+          latency_max <= 8'hFF;
+        end else if (landed_latency > latency_max) begin
+          latency_max <= landed_latency;
         end
       end
     end
+    landed_partial <= !(&write_done);
+    landed_latency <= measured;
     if (bucket_grant) begin
       pending_stamp[pending_push] <= cycle;
       pending_rebalance[pending_push] <= rebalance_grant;
@@ -243,7 +271,7 @@ module dory_core_regs
           complete_data[31:0] = parity_count;
         end
         OP_GAP_READ: begin
-          complete = gap_borrow;
+          complete = gap_done;
           complete_data[GAP_W-1:0] = gap_value;
         end
         default: begin

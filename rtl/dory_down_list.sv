@@ -213,23 +213,55 @@ module dory_down_list
   assign read_data = {flag[read_index], entry_valid[read_index], entry_valid[read_index] ? next_hop[read_index] : 16'h0000};
 
   // copy writes, lowest dirty entry first
+  // The request and index are registered and offer a change an edge late. The arbiter
+  // leaves three edges after every grant, so the cleared flag is seen before the next one.
+  logic [4:0] lowest_dirty;
+
   always_comb begin
-    copy_index = '0;
+    lowest_dirty = '0;
     for (int k = DOWN_ENTRIES - 1; k >= 0; k--) begin
       if (dirty[k]) begin
-        copy_index = 5'(k);
+        lowest_dirty = 5'(k);
       end
     end
   end
 
-  assign copy_request = |dirty;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_request <= 1'b0;
+      copy_index <= '0;
+    end else begin
+      copy_request <= |dirty;
+      copy_index <= lowest_dirty;
+    end
+  end
+
   assign copy_entry = {entry_valid[copy_index], next_hop[copy_index]};
   assign copies_clean = !(|dirty);
 
-  always_comb begin
-    valid_count = '0;
-    for (int k = 0; k < DOWN_ENTRIES; k++) begin
-      valid_count = valid_count + {5'd0, entry_valid[k]};
+  function automatic logic [4:0] half_count(input logic [DOWN_ENTRIES/2-1:0] valid);
+    logic [4:0] sum;
+    sum = '0;
+    for (int k = 0; k < DOWN_ENTRIES / 2; k++) begin
+      sum = sum + {4'd0, valid[k]};
+    end
+    return sum;
+  endfunction
+
+  // The count is summed in two registered halves to keep its adder tree off the status read.
+  // It follows a change two edges late.
+  logic [4:0] valid_low;
+  logic [4:0] valid_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_low <= '0;
+      valid_high <= '0;
+      valid_count <= '0;
+    end else begin
+      valid_low <= half_count(entry_valid[DOWN_ENTRIES/2-1:0]);
+      valid_high <= half_count(entry_valid[DOWN_ENTRIES-1:DOWN_ENTRIES/2]);
+      valid_count <= {1'b0, valid_low} + {1'b0, valid_high};
     end
   end
 

@@ -71,7 +71,7 @@ module dory_ecmp
   logic                      head_valid;
   logic [LANES-1:0]          head_mask;
   logic [LANES*3-1:0]        head_bank;
-  logic [LANES*BANKS-1:0]    head_target;
+  logic [BANKS*LANES*2-1:0]  head_steer;
   logic [LANES*2-1:0]        head_offset;
   logic [BANKS*3-1:0]        head_count;
   logic [LANES*SET_W-1:0]    head_set;
@@ -103,7 +103,7 @@ module dory_ecmp
     .head_valid(head_valid),
     .head_mask(head_mask),
     .head_bank(head_bank),
-    .head_target(head_target),
+    .head_steer(head_steer),
     .head_offset(head_offset),
     .head_count(head_count),
     .head_set(head_set),
@@ -117,6 +117,7 @@ module dory_ecmp
   logic [GROUP_W-1:0] gap_group;
   logic               gap_write;
   logic [GAP_W-1:0]   gap_write_value;
+  logic [GAP_W-1:0]   gap_value;
 
   dory_gap_table u_gap_table (
     .clk(clk),
@@ -126,20 +127,23 @@ module dory_ecmp
     .read_gap(lookup_gap),
     .borrow(gap_borrow),
     .borrow_group(gap_group),
+    .borrow_gap(gap_value),
     .write(gap_write),
     .write_group(gap_group),
     .write_gap(gap_write_value)
   );
 
   // admission of the head beat
-  logic [BANKS*4-1:0] queue_count;
+  logic [BANKS*4-1:0] queue_space;
+  logic [BANKS*3-1:0] arrived;
   logic [BANKS*5-1:0] credit;
   logic               record_room;
 
   dory_admission u_admission (
     .head_valid(head_valid),
     .head_count(head_count),
-    .queue_count(queue_count),
+    .queue_space(queue_space),
+    .arrived(arrived),
     .credit(credit),
     .record_room(record_room),
     .admit(admit)
@@ -166,18 +170,18 @@ module dory_ecmp
       .rst_n(core_rst_n),
       .scan_en(scan_en),
       .admit(admit),
-      .head_target(head_target),
-      .head_offset(head_offset),
+      .head_steer(head_steer[LANES*2*b +: LANES*2]),
       .head_count(head_count),
       .head_set(head_set),
       .head_bucket(head_bucket),
       .head_sig(head_sig),
       .head_group(head_group),
       .head_gap(head_gap),
-      .count(queue_count[4*b +: 4]),
+      .space(queue_space[4*b +: 4]),
+      .arrived(arrived[3*b +: 3]),
       .launch_free(launch_free),
       .read_request(b == 0 ? read_request : 1'b0),
-      .read_addr(read_addr),
+      .read_addr(b == 0 ? read_addr : '0),
       .read_taken(queue_read_taken[b]),
       .issue_valid(issue_valid[b]),
       .issue_read(issue_read[b]),
@@ -270,6 +274,11 @@ module dory_ecmp
   logic                   bucket_read_return;
   logic [BANKS-1:0]       return_rd_valid;
   logic [BANKS*WORD_W-1:0] return_rd_data;
+  logic                    landed_rd_valid;
+  logic [WORD_W-1:0]       landed_rd_data;
+  logic [BANKS-1:0]        landed_parity_error;
+  logic [BANKS-1:0]        landed_write_done;
+  logic                    landed_rd_clk;
 
   dory_rebalancer u_rebalancer (
     .clk(clk),
@@ -286,7 +295,7 @@ module dory_ecmp
     .read_addr(rebalance_read_addr),
     .read_taken(rebalance_read_taken),
     .read_return(rebalance_read_return),
-    .read_data(return_rd_data[WORD_W-1:0]),
+    .read_data(landed_rd_data),
     .write_request(rebalance_write_request),
     .write_addr(rebalance_write_addr),
     .write_data(rebalance_write_data),
@@ -310,14 +319,14 @@ module dory_ecmp
     .read_request(read_request),
     .read_addr(read_addr),
     .read_taken(read_taken),
-    .read_return(return_rd_valid[0])
+    .read_return(landed_rd_valid)
   );
 
   // table writes
-  logic                   issue_tbl_valid;
-  logic                   issue_tbl_down;
-  logic [WORD_ADDR_W-1:0] issue_tbl_addr;
-  logic [WORD_W-1:0]      issue_tbl_data;
+  logic [1:0]               issue_tbl_valid;
+  logic [1:0]               issue_tbl_down;
+  logic [2*WORD_ADDR_W-1:0] issue_tbl_addr;
+  logic [2*WORD_W-1:0]      issue_tbl_data;
 
   dory_table_arbiter u_table_arbiter (
     .clk(clk),
@@ -390,10 +399,10 @@ module dory_ecmp
       .req_set_in(issue_set[SET_W*b +: SET_W]),
       .req_bucket_in(issue_bucket[BUCKET_W*b +: BUCKET_W]),
       .req_gap_in(issue_gap[GAP_W*b +: GAP_W]),
-      .tbl_valid_in(issue_tbl_valid),
-      .tbl_down_in(issue_tbl_down),
-      .tbl_addr_in(issue_tbl_addr),
-      .tbl_data_in(issue_tbl_data),
+      .tbl_valid_in(issue_tbl_valid[b/4]),
+      .tbl_down_in(issue_tbl_down[b/4]),
+      .tbl_addr_in(issue_tbl_addr[WORD_ADDR_W*(b/4) +: WORD_ADDR_W]),
+      .tbl_data_in(issue_tbl_data[WORD_W*(b/4) +: WORD_W]),
       .rst_out_n(bank_rst_n[b]),
       .tick(bank_tick[b]),
       .req_valid(bank_req_valid[b]),
@@ -435,6 +444,30 @@ module dory_ecmp
       .parity_error(return_parity_error[b]),
       .write_done(return_write_done[b])
     );
+  end
+
+  // landing registers in the strip for the status and bank 0 read data
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      landed_rd_valid <= 1'b0;
+      landed_parity_error <= '0;
+      landed_write_done <= '0;
+    end else begin
+      landed_rd_valid <= return_rd_valid[0];
+      landed_parity_error <= return_parity_error;
+      landed_write_done <= return_write_done;
+    end
+  end
+
+  cell_clock_gate u_landed_rd_gate (
+    .clk(clk),
+    .enable(return_rd_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(landed_rd_clk)
+  );
+
+  always_ff @(posedge landed_rd_clk) begin
+    landed_rd_data <= return_rd_data[WORD_W-1:0];
   end
 
   ecmp_bank u_bank0 (
@@ -697,6 +730,7 @@ module dory_ecmp
     .admit_bank(head_bank),
     .admit_offset(head_offset),
     .admit_count(head_count),
+    .admitted(arrived),
     .record_room(record_room),
     .credit(credit),
     .return_valid(return_valid),
@@ -718,9 +752,7 @@ module dory_ecmp
   logic [WORD_W-1:0] command_word;
   logic              complete;
   logic [WORD_W-1:0] complete_data;
-  logic [GAP_W-1:0]  gap_value;
 
-  assign gap_value = lookup_gap[GAP_W-1:0];
   assign gap_borrow = gap_request && lane0_free;
 
   dory_core_regs u_core_regs (
@@ -757,13 +789,13 @@ module dory_ecmp
     .bucket_read_request(bucket_read_request),
     .bucket_read_taken(bucket_read_taken),
     .bucket_read_return(bucket_read_return),
-    .bucket_read_data(return_rd_data[WORD_W-1:0]),
+    .bucket_read_data(landed_rd_data),
     .pass_active(pass_active),
     .unresolved(unresolved),
     .unresolved_group(unresolved_group),
     .rebalance_grant(rebalance_grant),
-    .parity_error(return_parity_error),
-    .write_done(return_write_done)
+    .parity_error(landed_parity_error),
+    .write_done(landed_write_done)
   );
 
   // clock crossing and AHB-Lite slave

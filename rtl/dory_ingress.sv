@@ -17,7 +17,7 @@ module dory_ingress
   output logic                      head_valid,
   output logic [LANES-1:0]          head_mask,
   output logic [LANES*3-1:0]        head_bank,
-  output logic [LANES*BANKS-1:0]    head_target,
+  output logic [BANKS*LANES*2-1:0]  head_steer,
   output logic [LANES*2-1:0]        head_offset,
   output logic [BANKS*3-1:0]        head_count,
   output logic [LANES*SET_W-1:0]    head_set,
@@ -32,7 +32,7 @@ module dory_ingress
   typedef struct packed {
     logic [LANES-1:0]          mask;
     logic [LANES*3-1:0]        bank;
-    logic [LANES*BANKS-1:0]    target;
+    logic [BANKS*LANES*2-1:0]  steer;
     logic [LANES*2-1:0]        offset;
     logic [BANKS*3-1:0]        count;
     logic [LANES*SET_W-1:0]    set;
@@ -72,7 +72,7 @@ module dory_ingress
     port_group <= req_group;
   end
 
-  // gap read beside the hashing, port 0 lent to register reads while lane 0 is empty
+  // gap read beside the hash register, port 0 lent to register reads while lane 0 is empty
   assign lookup_group = port_group;
   assign lane0_free = !port_mask[0];
 
@@ -91,32 +91,64 @@ module dory_ingress
     );
   end
 
+  // hash register
+  logic [LANES-1:0]          hash_mask;
+  logic [LANES*3-1:0]        hash_bank;
+  logic [LANES*SET_W-1:0]    hash_set;
+  logic [LANES*BUCKET_W-1:0] hash_bucket;
+  logic [LANES*SIG_W-1:0]    hash_sig;
+  logic [LANES*GROUP_W-1:0]  hash_group;
+  logic                      hash_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_mask <= '0;
+    end else begin
+      hash_mask <= port_mask;
+    end
+  end
+
+  cell_clock_gate u_hash_gate (
+    .clk(clk),
+    .enable(|port_mask),
+    .test_enable(scan_en),
+    .gated_clk(hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      hash_bank[3*i +: 3] <= crc_ieee[32*i +: 3];
+      hash_set[SET_W*i +: SET_W] <= crc_ieee[32*i + 3 +: SET_W];
+      hash_bucket[BUCKET_W*i +: BUCKET_W] <= crc_ieee[32*i + 10 +: BUCKET_W];
+      hash_sig[SIG_W*i +: SIG_W] <= crc_castagnoli[32*i +: SIG_W];
+    end
+    hash_group <= port_group;
+  end
+
   // lane placement within each bank
   beat_t hashed;
 
   always_comb begin
     hashed = '0;
-    hashed.mask = port_mask;
-    hashed.group = port_group;
+    hashed.mask = hash_mask;
+    hashed.bank = hash_bank;
+    hashed.set = hash_set;
+    hashed.bucket = hash_bucket;
+    hashed.sig = hash_sig;
+    hashed.group = hash_group;
     hashed.gap = lookup_gap;
     for (int i = 0; i < LANES; i++) begin
-      hashed.bank[3*i +: 3] = crc_ieee[32*i +: 3];
-      hashed.set[SET_W*i +: SET_W] = crc_ieee[32*i + 3 +: SET_W];
-      hashed.bucket[BUCKET_W*i +: BUCKET_W] = crc_ieee[32*i + 10 +: BUCKET_W];
-      hashed.sig[SIG_W*i +: SIG_W] = crc_castagnoli[32*i +: SIG_W];
-    end
-    for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < i; j++) begin
-        if (port_mask[j] && crc_ieee[32*j +: 3] == crc_ieee[32*i +: 3]) begin
+        if (hash_mask[j] && hash_bank[3*j +: 3] == hash_bank[3*i +: 3]) begin
           hashed.offset[2*i +: 2] = hashed.offset[2*i +: 2] + 2'd1;
         end
       end
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < LANES; i++) begin
-        if (port_mask[i] && crc_ieee[32*i +: 3] == 3'(b)) begin
+        if (hash_mask[i] && hash_bank[3*i +: 3] == 3'(b)) begin
+          hashed.steer[LANES*2*b + 2*hashed.count[3*b +: 2] +: 2] = 2'(i);
           hashed.count[3*b +: 3] = hashed.count[3*b +: 3] + 3'd1;
-          hashed.target[BANKS*i + b] = 1'b1;
         end
       end
     end
@@ -128,7 +160,7 @@ module dory_ingress
   logic        write;
   logic [2:0]  write_slot;
 
-  assign write = |port_mask;
+  assign write = |hash_mask;
   assign write_slot = occupancy - {2'b00, pop};
 
   always_ff @(posedge clk) begin
@@ -148,10 +180,11 @@ module dory_ingress
     assign take_new = write && write_slot == 3'(k);
     assign load = take_new || (pop && 3'(k) < occupancy);
 
+    // The data select looks at the occupancy alone, so pop only reaches the gate enables.
     if (k == DEPTH - 1) begin : g_last
       assign next = hashed;
     end else begin : g_inner
-      assign next = take_new ? hashed : slot[k+1];
+      assign next = 3'(k + 1) < occupancy ? slot[k+1] : hashed;
     end
 
     cell_clock_gate u_gate (
@@ -173,7 +206,7 @@ module dory_ingress
   assign head_valid = occupancy != 3'd0;
   assign head_mask = slot[0].mask;
   assign head_bank = slot[0].bank;
-  assign head_target = slot[0].target;
+  assign head_steer = slot[0].steer;
   assign head_offset = slot[0].offset;
   assign head_count = slot[0].count;
   assign head_set = slot[0].set;
@@ -182,16 +215,19 @@ module dory_ingress
   assign head_group = slot[0].group;
   assign head_gap = slot[0].gap;
 
-  // ready covers the port register beat, the beat taken at this edge and the next one
+  // Ready covers the hash and port register beats, the beat taken at this edge and the next one.
+  // The sum leaves out the pop, which only picks between the two limits.
   logic [3:0] committed;
+  logic       room;
 
-  assign committed = {1'b0, occupancy} - {3'b000, pop} + {3'b000, write} + {3'b000, req_ready};
+  assign committed = {1'b0, occupancy} + {3'b000, write} + {3'b000, |port_mask} + {3'b000, req_ready};
+  assign room = pop ? committed <= 4'(DEPTH) : committed <= 4'(DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= init_done && !hold && committed <= 4'(DEPTH - 1);
+      req_ready <= init_done && !hold && room;
     end
   end
 

@@ -23,18 +23,19 @@ module dory_read_port
   assign ahb_taken = read_taken && ahb_request;
   assign rebalance_taken = read_taken && !ahb_request;
 
-  // owner of each read in flight, answered in order by bank 0
-  logic [7:0] owner;
-  logic [2:0] push;
-  logic [2:0] take;
+  // Owner of each read in flight, answered in order by bank 0. The rebalancer keeps up to
+  // eight reads in flight and a register read can come beside them, and the queue holds 16.
+  logic [15:0] owner;
+  logic [3:0]  push;
+  logic [3:0]  take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push <= '0;
       take <= '0;
     end else begin
-      push <= push + {2'b00, read_taken};
-      take <= take + {2'b00, read_return};
+      push <= push + {3'b000, read_taken};
+      take <= take + {3'b000, read_return};
     end
     if (read_taken) begin
       owner[push] <= ahb_request;

@@ -60,24 +60,12 @@ module dory_rebalancer
   assign restart = start_pending && copies_clean && init_done;
   assign collision = ahb_write_grant && state != IDLE && ahb_write_addr[WORD_ADDR_W-1 -: GROUP_W] == group;
 
-  // group buffer with down flags taken as each word returns
-  logic [WORD_W-1:0]             buffer [BUCKETS_PER_WORD];
-  logic [BUCKETS_PER_WORD-1:0]   down [BUCKETS_PER_WORD];
-  logic [BUCKETS_PER_WORD-1:0]   return_down;
-  logic                          keep_return;
+  // group buffer, words stored as they return
+  logic [WORD_W-1:0]           buffer [BUCKETS_PER_WORD];
+  logic [BUCKETS_PER_WORD-1:0] down [BUCKETS_PER_WORD];
+  logic                        keep_return;
 
   assign keep_return = read_return && state == READ;
-
-  always_comb begin
-    for (int j = 0; j < BUCKETS_PER_WORD; j++) begin
-      return_down[j] = 1'b0;
-      for (int k = 0; k < DOWN_ENTRIES; k++) begin
-        if (entry_valid[k] && entry_next_hop[NEXT_HOP_W*k +: NEXT_HOP_W] == read_data[NEXT_HOP_W*j +: NEXT_HOP_W]) begin
-          return_down[j] = 1'b1;
-        end
-      end
-    end
-  end
 
   for (genvar w = 0; w < BUCKETS_PER_WORD; w++) begin : g_buffer
     logic word_clk;
@@ -89,16 +77,70 @@ module dory_rebalancer
       .gated_clk(word_clk)
     );
 
-    logic [WORD_W-1:0]           stored_word;
-    logic [BUCKETS_PER_WORD-1:0] stored_down;
+    logic [WORD_W-1:0] stored_word;
 
     always_ff @(posedge word_clk) begin
       stored_word <= read_data;
-      stored_down <= return_down;
     end
 
     assign buffer[w] = stored_word;
-    assign down[w] = stored_down;
+  end
+
+  // down check, two buckets an edge behind the returning words
+  localparam int CHECK_BUCKETS = 2;
+  localparam int PAIRS = BUCKETS_PER_WORD / CHECK_BUCKETS;
+
+  logic [1:0]                           pair;
+  logic                                 check;
+  logic                                 check_done;
+  logic                                 compared;
+  logic [2:0]                           compared_word;
+  logic [1:0]                           compared_pair;
+  logic [CHECK_BUCKETS*NEXT_HOP_W-1:0]  compared_hops;
+  logic [CHECK_BUCKETS-1:0]             check_down;
+
+  assign check = state == READ && !check_done && {1'b0, word} < received;
+
+  // the pair is registered before the compare with the list
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compared <= 1'b0;
+    end else begin
+      compared <= check;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check) begin
+      compared_word <= word;
+      compared_pair <= pair;
+      compared_hops <= buffer[word][CHECK_BUCKETS*NEXT_HOP_W*pair +: CHECK_BUCKETS*NEXT_HOP_W];
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < CHECK_BUCKETS; j++) begin
+      check_down[j] = 1'b0;
+      for (int k = 0; k < DOWN_ENTRIES; k++) begin
+        if (entry_valid[k] && entry_next_hop[NEXT_HOP_W*k +: NEXT_HOP_W] == compared_hops[NEXT_HOP_W*j +: NEXT_HOP_W]) begin
+          check_down[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar w = 0; w < BUCKETS_PER_WORD; w++) begin : g_down
+    for (genvar q = 0; q < PAIRS; q++) begin : g_pair
+      logic [CHECK_BUCKETS-1:0] flags;
+
+      always_ff @(posedge clk) begin
+        if (compared && compared_word == 3'(w) && compared_pair == 2'(q)) begin
+          flags <= check_down;
+        end
+      end
+
+      assign down[w][CHECK_BUCKETS*q +: CHECK_BUCKETS] = flags;
+    end
   end
 
   // current word and the fill for a word with no live bucket, registered before the rewrite
@@ -112,13 +154,24 @@ module dory_rebalancer
   logic [NEXT_HOP_W-1:0]       current_fill;
   logic                        select_clk;
 
-  always_comb begin
+  // The first live bucket of each word is registered while the words are read, and the
+  // buffer holds still in the select, so the register is current there.
+  logic read_clk;
+
+  cell_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(state == READ),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     for (int w = 0; w < BUCKETS_PER_WORD; w++) begin
-      word_live[w] = !(&down[w]);
-      first_live[w] = '0;
+      word_live[w] <= !(&down[w]);
+      first_live[w] <= '0;
       for (int j = BUCKETS_PER_WORD - 1; j >= 0; j--) begin
         if (!down[w][j]) begin
-          first_live[w] = buffer[w][NEXT_HOP_W*j +: NEXT_HOP_W];
+          first_live[w] <= buffer[w][NEXT_HOP_W*j +: NEXT_HOP_W];
         end
       end
     end
@@ -214,6 +267,8 @@ module dory_rebalancer
       issued <= '0;
       received <= '0;
       word <= '0;
+      pair <= '0;
+      check_done <= 1'b0;
       unresolved <= 1'b0;
     end else begin
       unresolved <= 1'b0;
@@ -237,10 +292,20 @@ module dory_rebalancer
               state <= READ;
               issued <= '0;
               received <= '0;
+              word <= '0;
+              pair <= '0;
+              check_done <= 1'b0;
             end
           end
           READ: begin
-            if (received == 4'(BUCKETS_PER_WORD)) begin
+            if (check) begin
+              pair <= pair + 2'd1;
+              if (pair == 2'(PAIRS - 1)) begin
+                word <= word + 3'd1;
+                check_done <= last_word;
+              end
+            end
+            if (check_done && !compared) begin
               state <= SELECT;
               word <= '0;
             end

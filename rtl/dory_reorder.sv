@@ -9,6 +9,7 @@ module dory_reorder
   input  logic [LANES*3-1:0]          admit_bank,
   input  logic [LANES*2-1:0]          admit_offset,
   input  logic [BANKS*3-1:0]          admit_count,
+  input  logic [BANKS*3-1:0]          admitted,
   output logic                        record_room,
   output logic [BANKS*5-1:0]          credit,
   input  logic [BANKS-1:0]            return_valid,
@@ -29,17 +30,42 @@ module dory_reorder
   typedef struct packed {
     logic [LANES-1:0]   mask;
     logic [LANES*3-1:0] bank;
-    logic [LANES*2-1:0] offset;
+    logic [LANES*4-1:0] position;
   } record_t;
 
   // record of the bank of each lane
   record_t    record [RECORD_DEPTH];
   logic [4:0] record_write;
   logic [4:0] record_read;
+  logic [4:0] record_after;
   logic [5:0] record_count;
+  logic [5:0] record_settled;
+  logic       record_admitted;
   logic       pop;
 
+  // the entry admitted at the last edge is added a cycle later, to keep admit off the adder
+  assign record_count = record_settled + {5'd0, record_admitted};
   assign record_room = record_count != 6'(RECORD_DEPTH);
+
+  // Each bank answers in order, so the fifo position of a lane is known when it is admitted.
+  logic [3:0]         admit_pointer [BANKS];
+  logic [LANES*4-1:0] admit_position;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      admit_position[4*i +: 4] = admit_pointer[admit_bank[3*i +: 3]] + {2'b00, admit_offset[2*i +: 2]};
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_pointer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        admit_pointer[b] <= '0;
+      end else if (admit) begin
+        admit_pointer[b] <= admit_pointer[b] + {1'b0, admit_count[3*b +: 3]};
+      end
+    end
+  end
 
   for (genvar r = 0; r < RECORD_DEPTH; r++) begin : g_record
     logic record_clk;
@@ -54,7 +80,7 @@ module dory_reorder
     record_t stored;
 
     always_ff @(posedge record_clk) begin
-      stored <= {admit_mask, admit_bank, admit_offset};
+      stored <= {admit_mask, admit_bank, admit_position};
     end
 
     assign record[r] = stored;
@@ -64,11 +90,15 @@ module dory_reorder
     if (!rst_n) begin
       record_write <= '0;
       record_read <= '0;
-      record_count <= '0;
+      record_after <= 5'd1;
+      record_settled <= '0;
+      record_admitted <= 1'b0;
     end else begin
       record_write <= record_write + {4'd0, admit};
       record_read <= record_read + {4'd0, pop};
-      record_count <= record_count + {5'd0, admit} - {5'd0, pop};
+      record_after <= record_after + {4'd0, pop};
+      record_settled <= record_count - {5'd0, pop};
+      record_admitted <= admit;
     end
   end
 
@@ -86,17 +116,12 @@ module dory_reorder
     return need;
   endfunction
 
-  record_t            head;
-  logic               head_valid;
-  logic [BANKS*3-1:0] head_need;
-  record_t            stay_entry;
-  record_t            next_entry;
-  logic [LANES*4-1:0] head_position;
-  logic [LANES*4-1:0] stay_position;
-  logic [LANES*4-1:0] next_position;
-
-  assign stay_entry = record[record_read];
-  assign next_entry = record[record_read + 5'd1];
+  logic [LANES-1:0]      head_mask;
+  logic [FIFO_DEPTH-1:0] head_select [BANKS][LANES];
+  logic                  head_valid;
+  logic [BANKS*3-1:0]    head_need;
+  logic                  head_clk;
+  record_t               head_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,43 +131,76 @@ module dory_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
-    head <= pop ? next_entry : stay_entry;
-    head_need <= pop ? bank_need(next_entry) : bank_need(stay_entry);
-    head_position <= pop ? next_position : stay_position;
+  // A valid head changes only at a pop and an empty one reloads every edge, so the record
+  // index is picked by head_valid and pop reaches only the gate enable.
+  assign head_entry = record[head_valid ? record_after : record_read];
+
+  cell_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(pop || !head_valid),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  // Each bank keeps its own one-hot fifo select of every lane, all zero for a lane of
+  // another bank. The result read is then a single and-or close to each fifo.
+  always_ff @(posedge head_clk) begin
+    head_mask <= head_entry.mask;
+    head_need <= bank_need(head_entry);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < LANES; i++) begin
+        head_select[b][i] <= head_entry.bank[3*i +: 3] == 3'(b) ? FIFO_DEPTH'(1) << head_entry.position[4*i +: 4] : '0;
+      end
+    end
   end
 
   // per-bank result fifos
   logic [RESULT_W-1:0] fifo [BANKS][FIFO_DEPTH];
-  logic [3:0]          fifo_write [BANKS];
-  logic [3:0]          fifo_read [BANKS];
-  logic [4:0]          fifo_count [BANKS];
   logic [BANKS-1:0]    bank_ready;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_fifo
     logic [RESULT_W-1:0] result;
     logic [2:0]          taken;
-    logic [2:0]          admitted;
+    logic [2:0]          taken_last;
     logic [4:0]          bank_credit;
     logic [3:0]          write_pointer;
-    logic [3:0]          read_pointer;
     logic [4:0]          filled;
 
-    assign result = {return_next_hop[NEXT_HOP_W*b +: NEXT_HOP_W], return_moved[b], return_new_flow[b]};
+    // landing register in the strip, so the wire from the return stage ends at one flop per bit
+    logic                landed;
+    logic                landing_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        landed <= 1'b0;
+      end else begin
+        landed <= return_valid[b];
+      end
+    end
+
+    cell_clock_gate u_landing_gate (
+      .clk(clk),
+      .enable(return_valid[b]),
+      .test_enable(scan_en),
+      .gated_clk(landing_clk)
+    );
+
+    always_ff @(posedge landing_clk) begin
+      result <= {return_next_hop[NEXT_HOP_W*b +: NEXT_HOP_W], return_moved[b], return_new_flow[b]};
+    end
+
+    // The lanes taken at the last edge are held apart in taken_last and removed from the fill
+    // a cycle later, to keep pop off its adder.
     assign taken = pop ? head_need[3*b +: 3] : 3'd0;
-    assign admitted = admit ? admit_count[3*b +: 3] : 3'd0;
-    assign bank_ready[b] = filled >= {2'b00, head_need[3*b +: 3]};
+    assign bank_ready[b] = filled >= {2'b00, head_need[3*b +: 3]} + {2'b00, taken_last};
     assign credit[5*b +: 5] = bank_credit;
-    assign fifo_write[b] = write_pointer;
-    assign fifo_read[b] = read_pointer;
-    assign fifo_count[b] = filled;
 
     for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
       logic entry_clk;
 
       cell_clock_gate u_gate (
         .clk(clk),
-        .enable(return_valid[b] && write_pointer == 4'(e)),
+        .enable(landed && write_pointer == 4'(e)),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -159,27 +217,15 @@ module dory_reorder
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer <= '0;
-        read_pointer <= '0;
         filled <= '0;
+        taken_last <= '0;
         bank_credit <= 5'(FIFO_DEPTH);
       end else begin
-        write_pointer <= write_pointer + {3'd0, return_valid[b]};
-        read_pointer <= read_pointer + {1'b0, taken};
-        filled <= filled + {4'd0, return_valid[b]} - {2'b00, taken};
-        bank_credit <= bank_credit - {2'b00, admitted} + {2'b00, taken};
+        write_pointer <= write_pointer + {3'd0, landed};
+        filled <= filled + {4'd0, landed} - {2'b00, taken_last};
+        taken_last <= taken;
+        bank_credit <= bank_credit - {2'b00, admitted[3*b +: 3]} + {2'b00, taken};
       end
-    end
-  end
-
-  // fifo position of each lane of the next head, taken from the pointers after this edge
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      logic [2:0] stay_bank;
-      logic [2:0] next_bank;
-      stay_bank = stay_entry.bank[3*i +: 3];
-      next_bank = next_entry.bank[3*i +: 3];
-      stay_position[4*i +: 4] = fifo_read[stay_bank] + {2'b00, stay_entry.offset[2*i +: 2]};
-      next_position[4*i +: 4] = fifo_read[next_bank] + {1'b0, head_need[3*next_bank +: 3]} + {2'b00, next_entry.offset[2*i +: 2]};
     end
   end
 
@@ -196,7 +242,12 @@ module dory_reorder
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_result[RESULT_W*i +: RESULT_W] = fifo[head.bank[3*i +: 3]][head_position[4*i +: 4]];
+      lane_result[RESULT_W*i +: RESULT_W] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int e = 0; e < FIFO_DEPTH; e++) begin
+          lane_result[RESULT_W*i +: RESULT_W] = lane_result[RESULT_W*i +: RESULT_W] | (fifo[b][e] & {RESULT_W{head_select[b][i][e]}});
+        end
+      end
     end
   end
 
@@ -205,16 +256,17 @@ module dory_reorder
       res_valid <= '0;
       skid_valid <= '0;
     end else if (port_free) begin
-      res_valid <= skid_valid != '0 ? skid_valid : (pop ? head.mask : '0);
+      res_valid <= skid_valid != '0 ? skid_valid : (pop ? head_mask : '0);
       skid_valid <= '0;
     end else if (pop) begin
-      skid_valid <= head.mask;
+      skid_valid <= head_mask;
     end
   end
 
+  // The skid data loads on every pop, whether or not it is needed, to keep res_ready off its gate.
   cell_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(pop && !port_free),
+    .enable(pop),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );

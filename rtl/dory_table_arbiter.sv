@@ -1,27 +1,27 @@
 module dory_table_arbiter
   import ecmp_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
-  input  logic                   init_done,
-  input  logic                   copy_request,
-  input  logic [4:0]             copy_index,
-  input  logic [16:0]            copy_entry,
-  input  logic                   rebalance_request,
-  input  logic [WORD_ADDR_W-1:0] rebalance_addr,
-  input  logic [WORD_W-1:0]      rebalance_data,
-  input  logic                   ahb_request,
-  input  logic [WORD_ADDR_W-1:0] ahb_addr,
-  input  logic [WORD_W-1:0]      ahb_data,
-  output logic                   copy_grant,
-  output logic                   rebalance_grant,
-  output logic                   ahb_grant,
-  output logic                   launch_free,
-  output logic                   tbl_valid,
-  output logic                   tbl_down,
-  output logic [WORD_ADDR_W-1:0] tbl_addr,
-  output logic [WORD_W-1:0]      tbl_data
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       init_done,
+  input  logic                       copy_request,
+  input  logic [4:0]                 copy_index,
+  input  logic [16:0]                copy_entry,
+  input  logic                       rebalance_request,
+  input  logic [WORD_ADDR_W-1:0]     rebalance_addr,
+  input  logic [WORD_W-1:0]          rebalance_data,
+  input  logic                       ahb_request,
+  input  logic [WORD_ADDR_W-1:0]     ahb_addr,
+  input  logic [WORD_W-1:0]          ahb_data,
+  output logic                       copy_grant,
+  output logic                       rebalance_grant,
+  output logic                       ahb_grant,
+  output logic                       launch_free,
+  output logic [1:0]                 tbl_valid,
+  output logic [1:0]                 tbl_down,
+  output logic [2*WORD_ADDR_W-1:0]   tbl_addr,
+  output logic [2*WORD_W-1:0]        tbl_data
 );
 
   // reserved edge once in 256
@@ -71,15 +71,12 @@ module dory_table_arbiter
   logic [WORD_ADDR_W-1:0] grant_addr;
   logic [WORD_W-1:0]      grant_data;
   logic                   grant_clk;
-  logic                   issue_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
-      tbl_valid <= 1'b0;
     end else begin
       grant_valid <= granted;
-      tbl_valid <= grant_valid;
     end
   end
 
@@ -104,6 +101,17 @@ module dory_table_arbiter
     end
   end
 
+  // one issue register for each row of banks, each driving only its own four bank stages
+  logic issue_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_valid <= '0;
+    end else begin
+      tbl_valid <= {2{grant_valid}};
+    end
+  end
+
   cell_clock_gate u_issue_gate (
     .clk(clk),
     .enable(grant_valid),
@@ -112,9 +120,11 @@ module dory_table_arbiter
   );
 
   always_ff @(posedge issue_clk) begin
-    tbl_down <= grant_down;
-    tbl_addr <= grant_addr;
-    tbl_data <= grant_data;
+    for (int r = 0; r < 2; r++) begin
+      tbl_down[r] <= grant_down;
+      tbl_addr[WORD_ADDR_W*r +: WORD_ADDR_W] <= grant_addr;
+      tbl_data[WORD_W*r +: WORD_W] <= grant_data;
+    end
   end
 
 endmodule

@@ -384,7 +384,7 @@ module ecmp_bank
     .stat_parity_error  (stat_parity_error)
   );
 
-  tbl_and_req_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  tbl_and_req_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(req_valid && tbl_valid));
 
 endmodule

@@ -58,7 +58,7 @@ module ecmp_bank_control
     end
   end
 
-  no_lookup_in_init: assert property (@(posedge clk) disable iff (!running)
+  no_lookup_in_init: assert property (@(posedge clk) disable iff (running !== 1'b1)
     !(in_req_valid && !in_req_read && init_active));
 
 endmodule

@@ -269,7 +269,7 @@ module ecmp_bank_decide
     .q      (read_word)
   );
 
-  one_hit_way: assert property (@(posedge clk) disable iff (!running)
+  one_hit_way: assert property (@(posedge clk) disable iff (running !== 1'b1)
     check_lookup |-> $onehot0(hit));
 
 endmodule
