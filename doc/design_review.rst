@@ -2,11 +2,13 @@
 Dory-ECMP design review
 =========================
 
-The findings below came from reviews of the plan by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding shows a case
-that fails, worked through the plan step by step. Rows 1 to 10 are from the
-first review and rows 11 to 15 from a second one. Every fix is part of the
-Dory-ECMP specification.
+Rows 1 to 15 came from two independent reviews of the plan, which were given
+only the requirements and the plan. Each of them shows a case that fails, worked
+through the plan step by step. Rows 1 to 10 are from the first review and rows
+11 to 15 from the second. Rows 16 and 17 were found once the RTL had been
+synthesized, placed and simulated, row 16 from the partition's synthesis and the
+top's floorplan and row 17 by the resets_fabric run. Every fix is part of the
+Dory-ECMP specification, except for row 16, which is open.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -35,7 +37,8 @@ Dory-ECMP specification.
      - high
      - A granted table write takes the next issue edge in every bank. At most one
        table write, and at most one launch-free edge, in any four issue edges.
-       Closure may add at most three stages.
+       Closure may add at most three stages. It added two, the hash register
+       and the landing register, and the latency run measures 15 cycles.
      - latency, with table writes and reserved edges in progress, and
        rebalance, for the rewrite latency under load
    * - 3
@@ -53,10 +56,12 @@ Dory-ECMP specification.
        writes were unreadable and only two forwarded, so A, B, C, A installed A
        twice.
      - high
-     - The pipeline is numbered by loading edge, with the read at edge 6, the
-       write at edge 8 and two bypass registers. A stage added between them adds a
-       bypass register. The SRAM model returns X when a read meets a write to the
-       same row.
+     - The pipeline is numbered by loading edge, with the read latched one edge
+       after the partition input register and the write two edges after the
+       read. Both unreadable writes are forwarded, from one bypass register and
+       two per-way select groups one slot apart. A stage added between the read
+       and the write leaves one more write to forward. The SRAM model returns X
+       when a read meets a write to the same row.
      - same_set
    * - 5
      - A flow pinned to a down next hop was re-pinned to its bucket, which still
@@ -110,7 +115,8 @@ Dory-ECMP specification.
      - medium
      - The top's budgets carry 50,000 cells, and the outline is fixed only after
        both levels have been synthesized.
-     - first synthesis cell counts of both levels, in the table of runs
+     - synthesis cell counts of both levels, in the partition's trial record
+       and the top-level trial placement record (runs 9 and 10)
    * - 11
      - Buckets could keep a down next hop for good. With X in all of word 0 of a
        group and Y in its other words, X and Y fail together and the pass leaves
@@ -118,8 +124,9 @@ Dory-ECMP specification.
        word 0 returns X although Y is live. An AHB write of a word of X while X
        is listed had the same effect.
      - high
-     - While the down list is not empty, every removal and every AHB bucket
-       write starts a pass or extends the running one, as an event does.
+     - Every accepted removal, and every AHB bucket write while the down list
+       is not empty, starts a pass or extends the running one, as an event
+       does.
      - rebalance
    * - 12
      - The scrubber read and cleared sets outside the lookup pipeline. It could
@@ -129,7 +136,7 @@ Dory-ECMP specification.
      - high
      - Scrubs go through the lookup pipeline in idle slots, with the same
        forwarding. A scrub clears at most one way per visit, and that clear
-       enters the bypass registers like a lookup's write.
+       enters the bypass register like a lookup's write.
      - same_set, for the scrub slots between lookups to one set. The clear
        itself needs 2^18 ticks (about 268 million cycles) and no run reaches it.
    * - 13
@@ -160,11 +167,32 @@ Dory-ECMP specification.
        grants it, and down-list copy writes and rebalancer writes rank ahead of
        AHB writes. A rewrite lands 4 cycles after its decision.
      - rebalance, ``rewrite_latency_cycles`` under load with AHB writes
+   * - 16
+     - The plan's outline of 610 x 340 um (1.8:1) assumed partitions of 32,000
+       cells, about 140 um wide at 62% utilization. The partition synthesizes to
+       about 19,000 cells with ``WAYS`` at its upper limit of 8, so at 62% it is
+       120.96 x 140.40 um and the die comes out at 533.952 x 341.010 um
+       (1.57:1). The planned outline and 62% partition utilization cannot both
+       hold with the partition as synthesized.
+     - medium
+     - Open, to be resolved at RTL freeze, when the outline is fixed. At the
+       same height, 1.8:1 needs partitions about 141 um wide, about 53%
+       utilization at the synthesized area.
+     - the partition's synthesis count and the top-level trial placement
+       (runs 9 and 10)
+   * - 17
+     - After the landing stage was added, bank 0 could hold nine reads in
+       flight, the rebalancer's eight and one ``BUCKET_READ`` beside them. The
+       eight-entry queue that records the owner of each read overflowed, and a
+       bucket read after a fabric reset hung.
+     - high
+     - The owner queue holds 16 entries.
+     - resets_fabric
 
 .. note::
 
    The "Covered by" column names runs of the top-level testbench by their
    plusargs names (workload, contention, same_set, down_moves, rebalance,
    resets_core, resets_fabric, resets_both, ahb_regs and latency). Entries that
-   start with "sign-off" or name the table of runs are checks of the flow, not
-   runs of the testbench.
+   start with "sign-off" or name a synthesis or placement record are checks of
+   the flow, not runs of the testbench.

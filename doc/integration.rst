@@ -6,7 +6,9 @@ Dory-ECMP is delivered as one hard block, ``dory_ecmp``, which contains eight
 placements of the hardened partition ``ecmp_bank``. The chip carries eight
 blocks, one per ingress pipe. Every pin is on the north edge, where the ingress
 pipeline abuts the block, and the MMU's buffer macros may face the other three
-sides. The planned outline is 610 x 340 um, fixed at RTL freeze.
+sides. As placed, the die is 533.952 x 341.010 um (1.57:1). The required
+outline near 1.8:1 is not met yet, and the outline is fixed at RTL freeze
+(specification, section Die outline).
 
 Clocks
 ======
@@ -31,11 +33,11 @@ most 645 ps from ``clk`` to any flop or SRAM clock pin, and skew is at most
      - 300 ps, every register within 30 ps of the mean
      - to be measured on the routed block
    * - ``core_clk`` at every partition clock pin, after the ``clk`` pin
-     - 150 ps
-     - to be measured on the routed block
+     - 150 ps (estimate)
+     - set from the routed partition, measured on the routed block
    * - ``core_clk`` at a partition's port registers, after its clock pin
-     - 150 ps
-     - to be measured on the routed partition
+     - 150 ps (estimate)
+     - measured on the routed partition
 
 The first row is the target that chip integration must match. The ingress
 pipeline must clock the registers that drive requests and take results at the
@@ -44,20 +46,49 @@ the block pin plus the measured figure. The port budgets hold only with that
 alignment.
 
 One latency target holds for the clock pin of every partition, the same in all
-eight placements. The top's trunk pads the north row to match the south row, so
-that with the partition's own insertion the partition port registers also
-arrive at the block's mean. Top registers on partition paths are clocked at that
-arrival, so hold across the partition boundary sees only local skew.
+eight placements. It is taken from the insertion delay of the routed partition,
+and the figures will be filled from the runs. The top's trunk pads the north row
+to match the south row, so that with the partition's own insertion the partition
+port registers also arrive at the block's mean. Top registers on partition paths
+are clocked at that arrival, so hold across the partition boundary sees only
+local skew.
 
 Port budgets
 ============
 
-Every port budget counts from the mean arrival of the port's clock at the
-block's port registers, not from the edge at the clock pin. The budgets of every
-top-level and partition port are listed in the interface specification,
-sections Top-level ports and Partition ports. The partition budgets are the
-same in all eight placements. A neighboring block budgets the complement of
-each figure against its own port registers, clocked at the same instant.
+Every port budget counts from the mean arrival of the port's clock at the port
+registers of its own level, not from the edge at the clock pin, and every
+minimum delay is 0. The budgets of the top-level ports are listed in the
+interface specification, section Top-level ports. A neighboring block budgets
+the complement of each figure against its own port registers, clocked at the
+same instant.
+
+Every partition port has the budgets below, the same in all eight placements.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - inputs (``req_``, ``tbl_``, ``tick``, ``rst_n``, ``scan_en``,
+       ``scan_in``)
+     - 355 ps
+     - 2.0 ns (``scan_en`` held at 1)
+   * - outputs (``res_``, ``rd_``, ``stat_``, ``scan_out``)
+     - 355 ps
+     - 2.0 ns
+
+Each side of the partition boundary gets half of the period. The top's bank
+stage and return stage registers sit at the partition's north edge and are
+clocked at the partition's arrival, so the top spends its half on clock to
+output, the wire to the pin and the skew between its registers and the
+partition's. The partition keeps 709 - 21 - 355 = 333 ps for its input buffer,
+wire and setup, or for clock to output, buffer and wire. An input may change at
+the mean arrival itself, so the hold budget is 0. The partition's own functional
+constraints leave ``scan_en`` free and time the scan ports, so that its flow
+repairs the shift paths too.
 
 Pin order
 =========
@@ -131,10 +162,20 @@ between clocks. With ``scan_mode`` at 1 the reset synchronizers are bypassed, an
 the resets are controlled from ``rst_n`` and ``hresetn``. Every clock gate takes
 its test enable from ``scan_en``. Chain lengths are reported from the layout.
 
+Mission mode (``func``) holds ``scan_en`` and ``scan_mode`` at 0 by case
+analysis, and the scan outputs are not timed in it. The tester samples them only
+in shift, and in mission mode each carries the last register of its chain to a
+pin that nothing reads, over up to 450 um from the south row. The shift mode
+holds both inputs at 1 and times every scan port, 2.0 ns in and 2.0 ns out.
+
 Hand-off views
 ==============
 
-``make`` builds the views below from the block's own checkout.
+``make`` builds the views below from the block's own checkout. The partition is
+routed first, and the top is built and timed against the abstract and the timing
+models written from the routed partition, so the block's views and its clock
+latency targets rest on the routed partition. Their figures will be filled from
+the runs.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -184,7 +225,7 @@ views is derated by 10% and remains an estimate.
      - 300 ps planned, within 30 ps
      - from the runs
    * - Partition clock pin latency
-     - 150 ps planned, the same for all eight
+     - the same for all eight, from the routed partition
      - from the runs
    * - Hold buffers
      - under 7% of cell area
@@ -196,8 +237,8 @@ views is derated by 10% and remains an estimate.
      - 0.7% and 2.3% per rail
      - from the runs
    * - Die outline
-     - 610 x 340 um planned
-     - fixed at RTL freeze
+     - near 1.8:1, fixed at RTL freeze
+     - 533.952 x 341.010 um (1.57:1) as placed, not met
    * - Routed north edge against the pin order
      - exact match
      - from the runs

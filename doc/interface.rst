@@ -218,7 +218,7 @@ driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
      - 40
      - both
      - chain outputs, same numbering
-     - 2.0 ns in ``shift``
+     - 2.0 ns in ``shift``, not timed in ``func``
 
 Requests
 --------
@@ -228,7 +228,8 @@ A request beat transfers at a ``clk`` edge at which ``req_ready`` is 1 and
 source may change or withdraw an offer at any time, and a beat offered while
 ``req_ready`` is 0 is not taken. ``req_ready`` comes from a register and never
 depends on ``req_valid`` in the same cycle. It is 0 while the core is in reset
-and until every bank has initialized.
+and until every bank has initialized, and for a few cycles while a ``GAP[g]``
+read waits for gap read port 0.
 
 Lane i of a beat is earlier than lane i+1, and every lane of beat n is earlier
 than every lane of beat n+1.
@@ -256,164 +257,134 @@ Partition ports
 
 Every partition port is on the north edge of ``ecmp_bank``, the clock pin at its
 middle. Every input goes straight into a flop, the partition input register, and
-every output comes straight from a flop. Budgets are external delays in the
-functional mode, counted from the mean arrival of ``core_clk`` at the partition's
-port registers, with every minimum delay 0. In the shift mode every partition
-port has 2.5 ns in and 2.5 ns out. The budgets are the same in all eight
-placements.
+every output comes straight from a flop. The port budgets, the same in all eight
+placements, are given in the integration notes, section Port budgets.
 
 .. list-table:: Partition ports
    :header-rows: 1
-   :widths: 18 6 7 49 20
+   :widths: 20 7 8 65
 
    * - Port
      - Dir
      - Width
      - Meaning
-     - Budget
    * - ``clk``
      - in
      - 1
-     - ``core_clk``
-     - clock pin, latency target in the integration notes
+     - ``core_clk``, latency target in the integration notes
    * - ``rst_n``
      - in
      - 1
      - synchronous reset, active low, from the top's core synchronizer through
        the same fixed stages as ``req_``
-     - 350 ps
    * - ``tick``
      - in
      - 1
      - one-cycle pulse, bank time increments by 1
-     - 350 ps
    * - ``req_valid``
      - in
      - 1
      - a lookup or a bucket word read
-     - 350 ps
    * - ``req_read``
      - in
      - 1
      - 1 for a bucket word read (answered on ``rd_``), 0 for a lookup
-     - 350 ps
    * - ``req_tag``
      - in
      - 7
-     - returned unchanged on ``res_tag``, meaning set by the top
-     - 350 ps
+     - returned unchanged on ``res_tag``. The top drives 0, because every bank
+       answers in order.
    * - ``req_sig``
      - in
      - 20
      - flow signature
-     - 350 ps
    * - ``req_group``
      - in
      - 7
      - group
-     - 350 ps
    * - ``req_set``
      - in
      - 7
      - set
-     - 350 ps
    * - ``req_bucket``
      - in
      - 6
      - bucket, [5:3] selects the word of the group and [2:0] the bucket
-     - 350 ps
    * - ``req_gap``
      - in
      - 16
      - gap time of the group, in ticks
-     - 350 ps
    * - ``res_valid``
      - out
      - 1
      - lookup result
-     - 350 ps
    * - ``res_tag``
      - out
      - 7
      - tag of the lookup
-     - 350 ps
    * - ``res_next_hop``
      - out
      - 16
      - next hop
-     - 350 ps
    * - ``res_moved``
      - out
      - 1
      - moved flag
-     - 350 ps
    * - ``res_new_flow``
      - out
      - 1
      - new-flow flag
-     - 350 ps
    * - ``tbl_valid``
      - in
      - 1
      - table write, never at the same edge as ``req_valid``
-     - 350 ps
    * - ``tbl_down``
      - in
      - 1
      - 0 for a bucket word write, 1 for a down-list entry write
-     - 350 ps
    * - ``tbl_addr``
      - in
      - 10
      - word address {group, bucket[5:3]}, or in [4:0] the down-list entry index
-     - 350 ps
    * - ``tbl_data``
      - in
      - 128
      - bucket word, bucket j in [16*j +: 16], or for an entry [15:0] next hop
        and [16] valid
-     - 350 ps
    * - ``rd_valid``
      - out
      - 1
      - bucket word read data is valid, used on bank 0 only
-     - 350 ps
    * - ``rd_data``
      - out
      - 128
      - bucket word read data
-     - 350 ps
    * - ``stat_init_done``
      - out
      - 1
      - 1 once initialization has ended, 0 in reset and during it
-     - 350 ps
    * - ``stat_parity_error``
      - out
      - 1
-     - one-cycle pulse for each lookup that met a parity error in any way
-     - 350 ps
+     - high in the cycle in which ``res_valid`` carries a lookup that met a
+       parity error in any way
    * - ``stat_write_done``
      - out
      - 1
      - one-cycle pulse, loaded at the edge at which a bucket word write is
        latched by the bucket SRAM
-     - 350 ps
    * - ``scan_en``
      - in
      - 1
      - scan shift enable, from the top's ``scan_en`` through buffers only
-     - constant in each mode
    * - ``scan_in``
      - in
      - 4
      - chain inputs
-     - 2.5 ns in ``shift``
    * - ``scan_out``
      - out
      - 4
      - chain outputs, tied to 0 in the RTL, stitched in the layout
-     - 2.5 ns in ``shift``
 
 Partition timing
 ----------------
@@ -422,14 +393,23 @@ The partition has no ready signals. The top launches a lookup or read only with
 result credit, and at most one operation per edge. The bank answers in order.
 
 * A lookup or read captured by the input register at edge E leaves on ``res_``
-  or ``rd_`` from the output register loaded at edge E+4. A read pulses no
+  or ``rd_`` from the output register loaded at edge E+4. A read drives no
   ``res_valid``.
+* A lookup captured at edge E has its SRAM read latched at E+1, together with the
+  bank time that it uses, and its flowlet write latched at E+3. A tick captured at
+  edge E is counted only by lookups captured at E+1 or later.
 * A table write captured at edge E is latched by the bucket SRAM, or updates the
   down-list copy, at edge E+1. ``stat_write_done`` is loaded at the same edge
   E+1, so it is seen one cycle after the landing. A down-list entry write pulses
-  no ``stat_write_done``.
+  no ``stat_write_done``. A lookup captured after the table write sees it, and
+  one captured before does not.
 * ``tbl_valid`` and ``req_valid`` are never 1 at the same edge. The top
   guarantees it and the partition asserts it.
+* ``rst_n`` enters the input register like every other input, so the partition's
+  reset acts one cycle after the pin. It must be low at the pin for at least 2
+  cycles. ``stat_init_done`` falls at the edge after the input register samples
+  ``rst_n`` low, and rises 128 edges after the input register samples it high
+  again.
 * ``rd_`` of banks 1 to 7 is left unconnected at the top.
 
 AHB-Lite slave
@@ -438,36 +418,71 @@ AHB-Lite slave
 The slave runs on ``hclk``. A transfer is taken in its address phase when
 ``hsel``, ``hready`` and ``htrans[1]`` are 1 (NONSEQ or SEQ). IDLE and BUSY
 transfers get a zero-wait OKAY. ``hwdata`` is taken in the data phase. Every
-access is treated as a 32-bit access to the word at ``haddr[11:2]``.
+access is treated as a 32-bit access to the word at ``haddr[11:2]``, and
+``hsize``, ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
 
 A core access is a read of a readable core-domain register or a write of a
 writable one. Only core accesses cross the bridge.
 
 * Fabric-domain registers and unmapped offsets answer with no wait state and
   OKAY. Unmapped offsets read 0 and ignore writes. A read of a write-only
-  register or a write of a read-only one is answered the same way.
+  register or a write of a read-only one is answered the same way and reads 0.
 * A core access holds ``hreadyout`` at 0 from the first data-phase cycle until
-  the core side answers, and then ends with OKAY.
-* While ``STATUS.core_ready`` reads 0, every core access ends with the two-cycle
-  ERROR response: a cycle with ``hreadyout`` 0 and ``hresp`` 1, then a cycle with
-  ``hreadyout`` 1 and ``hresp`` 1. A core access that is waiting for the core
-  side when ``STATUS.core_ready`` falls ends the same way.
+  the core side answers, and then ends with OKAY. The wait is made up as given
+  in the table below.
+* A core access ends with the two-cycle ERROR response if ``STATUS.core_ready``
+  reads 0 in its address phase or while it waits for the core side. The
+  response is a cycle with ``hreadyout`` 0 and ``hresp`` 1, then a cycle with
+  ``hreadyout`` 1 and ``hresp`` 1.
 * While ``hresetn`` holds the fabric domain in reset, ``hreadyout`` is 1,
   ``hresp`` is 0, ``hrdata`` is 0 and no transfer is taken.
+
+.. list-table:: Wait states
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Waits for
+   * - fabric-domain register, unmapped offset, read of a write-only or write of
+       a read-only register
+     - nothing (zero wait states)
+   * - every core access
+     - the bridge to be idle, its request (raised one ``hclk`` cycle after the
+       request data is loaded), two ``clk`` synchronizer flops, the operation,
+       the acknowledge and two ``hclk`` synchronizer flops
+   * - ``DOWN_ENTRY``, ``DOWN_ADD``, ``DOWN_REMOVE``, ``CORE_STATUS``,
+       ``PARITY_ERRORS``, ``GAP[g]`` write
+     - an operation of one core cycle
+   * - ``GAP[g]`` read
+     - gap read port 0, which is lent to the read once lane 0 of the request
+       port register is empty. ``req_ready`` is held low until then. The read
+       completes two core cycles after the port is lent, through its own
+       register.
+   * - ``BUCKET_WRITE``
+     - the arbiter's grant. AHB writes have the lowest priority, so a write can
+       wait through a pass.
+   * - ``BUCKET_READ``
+     - an issue edge at which bank 0's queue is empty and that is not
+       launch-free, then the round trip of the read through bank 0. AHB reads go
+       ahead of the rebalancer's.
+
+``STATUS.core_ready`` is the top's initialization status synchronized into
+``hclk``, and reads 1 two to three ``hclk`` cycles after ``req_ready`` first
+rises.
 
 Bridge
 ------
 
 A core-domain access crosses in one four-phase handshake. The fabric side
-raises its request with the offset, the direction and the write data (for
-``BUCKET_WRITE``, the 128-bit staged word and the address) and holds them
-stable. The core side sees the request through a two-flop synchronizer, performs
-the operation, and raises its acknowledge with the read data held stable. The
-fabric side sees the acknowledge through a two-flop synchronizer, ends the AHB
-transfer and drops its request, and the core side then drops its acknowledge.
-The fabric side starts no new request until it has seen the acknowledge low.
-The core side takes a request only after it has seen the request low since its
-own reset ended.
+loads the offset, the direction and the write data (for ``BUCKET_WRITE``, the
+128-bit staged word and the address), raises its request one cycle later and
+holds them stable. The core side sees the request through a two-flop
+synchronizer, performs the operation, and raises its acknowledge with the read
+data held stable. The fabric side sees the acknowledge through a two-flop
+synchronizer, ends the AHB transfer and drops its request, and the core side
+then drops its acknowledge. The fabric side starts no new request until it has
+seen the acknowledge low. The core side takes a request only after it has seen
+the request low since its own reset ended.
 
 Registers
 =========
@@ -508,9 +523,9 @@ Offsets are byte offsets. Bits not listed read 0 and ignore writes.
      - ``DOWN_ENTRY[i]``
      - R, read clears [17]
      - core
-     - [17:16] 0, [15:0] not defined
-     - [15:0] next hop (not defined while [16] is 0), [16] valid, [17] event
-       flag
+     - 0x00000000
+     - [15:0] next hop, [16] valid, [17] event flag. An invalid entry reads
+       all zeros.
    * - 0x180
      - ``DOWN_ADD``
      - W
@@ -593,7 +608,7 @@ registers at a fabric reset.
    * - [3]
      - pass_active
      - R
-     - a pass runs, or a change that starts or extends one has been taken
+     - a pass runs (specification, section Rebalancer pass)
    * - [14:8]
      - unresolved_group
      - R
@@ -601,7 +616,8 @@ registers at a fabric reset.
    * - [21:16]
      - valid_entries
      - R
-     - number of valid down-list entries, 0 to 32
+     - number of valid down-list entries, 0 to 32, following the list two edges
+       late
    * - [31:24]
      - rewrite_latency_max
      - R
@@ -637,7 +653,8 @@ state. A lookup always sees exactly one word and one down-list state. For an AHB
 write, "issued" is the edge that takes its address phase and "completed" is the
 edge that ends its data phase. A lookup is accepted at the edge at which its
 request beat transfers and returned at the edge at which its result beat
-transfers.
+transfers. It is launched at the issue edge that loads its bank queue's issue
+register (specification, section Table-write arbiter).
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1
@@ -655,8 +672,8 @@ transfers.
    * - Consecutive lookups to one set (A, A or A, B, A or A, B, C, A)
      - Every lookup gives the result and leaves the set as if the bank had
        handled the lookups one at a time in request order. The second A sees the
-       first A's entry, forwarded from a bypass register at distances 1 and 2
-       and read from the SRAM at distance 3. It misses only if B or C evicted
+       first A's entry, forwarded from the bypass register at distances 1 and
+       2 and read from the SRAM at distance 3. It misses only if B or C evicted
        that way under the victim rule.
    * - A scrub and a lookup to one set
      - The scrub takes a slot of the bank pipeline and is ordered with the
@@ -669,10 +686,10 @@ transfers.
        returned before the write was issued see the old one. Every other lookup
        may see either.
    * - A lookup and a rebalancer or down-list copy write
-     - A lookup sees the old word or list state if its edge 6 comes before the
-       landing edge, and the new one otherwise. With no other table write
-       pending, lookups accepted 16 or more cycles after the edge that samples an
-       event see the list with that event.
+     - A lookup launched before the write's issue edge sees the old word or list
+       state, and one launched after it sees the new one. With no other table
+       write pending, lookups accepted 17 or more cycles after the edge that
+       samples an event see the list with that event.
    * - A lookup and a ``GAP[g]`` write
      - As for an AHB bucket write: lookups accepted after completion use the new
        gap, lookups returned before issue the old one, others either.

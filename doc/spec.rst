@@ -22,7 +22,7 @@ Ports, registers and handshakes are given in the interface specification.
 
 .. list-table:: Main figures
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 44
 
    * - Item
      - Value
@@ -38,10 +38,10 @@ Ports, registers and handshakes are given in the interface specification.
      -
    * - Ways per set (``WAYS``)
      - 8
-     - accepted 4 to 8, set after the first synthesis count
+     - the upper limit of the accepted 4 to 8
    * - Flow capacity
      - 8,192
-     - 4,096 at 4 ways
+     -
    * - Groups
      - 128
      - 64 buckets each, 8 buckets per 128-bit word
@@ -54,6 +54,17 @@ Ports, registers and handshakes are given in the interface specification.
    * - Fabric clock
      - 500 MHz (2.0 ns)
      - asynchronous to the core clock
+   * - Sustained throughput
+     - 3.974 lookups per cycle
+     - measured, ``lookups_per_cycle`` of the workload run, limit at least 3.6
+   * - Uncontended latency
+     - 15 cycles
+     - measured, ``uncontended_latency_cycles`` of the latency run, limit 16
+   * - Rewrite latency
+     - 4 cycles
+     - measured, ``rewrite_latency_cycles`` of the rebalance run, limit 5
+
+The measured figures are those of the project testbench at commit 7074367.
 
 Lookup path
 ===========
@@ -62,9 +73,10 @@ A request beat carries up to four lanes. The top computes two CRC-32 values of
 each key, which give the bank, the set, the bucket and a 20-bit signature. Each
 lane is steered through a 4-to-8 crossbar into the in-order queue of its bank.
 The bank reads all ways of the set and the bucket word of the group, decides the
-result and writes back one way. Results return through a per-bank result FIFO,
-and the reorder logic restores request order using a record of the bank of each
-lane. Result beat n carries the lane mask of request beat n.
+result and writes back one way. Results return through a landing register into a
+per-bank result FIFO, and the reorder logic restores request order using a
+record of the bank of each lane. Result beat n carries the lane mask of request
+beat n.
 
 The gap of the lookup's group is read at the top from a 128-entry table of
 16-bit gap times and travels with the lookup to the bank.
@@ -76,7 +88,9 @@ Both hashes are CRC-32 computed over the 128 bits of the lane's key (lane i is
 ``req_key[128*i +: 128]``). The bits enter most significant first (bit 127
 first). The register starts at 0xFFFFFFFF. Neither input nor output is
 reflected, and the result is not inverted. With the IEEE 802.3 polynomial this
-is the parameter set known as CRC-32/MPEG-2.
+is the parameter set known as CRC-32/MPEG-2. Each CRC is a parallel XOR network
+over the whole key, evaluated in the cycle between the request port register and
+the hash register.
 
 .. list-table:: Hash fields
    :header-rows: 1
@@ -145,7 +159,8 @@ Pipeline
 ========
 
 Each row is a register, numbered by the clock edge that loads it. Edge 0 is the
-edge at which the request beat transfers.
+edge at which the request beat transfers. Edge numbers in the rest of this
+specification are those of this table.
 
 .. list-table:: Lookup pipeline
    :header-rows: 1
@@ -158,58 +173,75 @@ edge at which the request beat transfers.
      - request port register
      - north strip
    * - 1
-     - both CRCs of every lane, written into the ingress buffer
+     - hash register (bank, set, bucket and signature of every lane, from both
+       CRCs), and the gap-table read selects from each lane's group
      - north strip
    * - 2
-     - gap read (128 x 16-bit register file, four read ports), write into
-       the bank's in-order queue
+     - ingress buffer write, with the lanes placed per bank and the gap read
+       (128 x 16-bit register file, four read ports)
      - north strip
    * - 3
-     - queue issue, at most one operation per bank per edge
+     - write into the bank's in-order queue
      - north strip
    * - 4
+     - queue issue register, at most one operation per bank per edge
+     - north strip
+   * - 5
      - bank stage, the same for every bank
      - strip above banks 0 to 3, middle channel above banks 4 to 7
-   * - 5
+   * - 6
      - partition input register
      - partition
-   * - 6
-     - SRAM address latch: flowlet read of every way at the set, bucket word read
-     - partition
    * - 7
-     - way check register
+     - SRAM address latch: flowlet read of every way at the set, bucket word
+       read, time stamp
      - partition
    * - 8
-     - decide: flowlet write latch and result register
+     - way check register
      - partition
    * - 9
-     - partition output register
+     - decide: flowlet write latched by the SRAM, bypass register and result
+       register
      - partition
    * - 10
+     - partition output register
+     - partition
+   * - 11
      - return stage
      - strip or middle channel
-   * - 11
+   * - 12
+     - landing register
+     - north strip
+   * - 13
      - per-bank result FIFO write
      - north strip
-   * - 12
+   * - 14
      - result port register
      - north strip
 
-``req_ready`` is driven from a register. It is high when the ingress buffer,
-which holds four hashed beats, has room for every beat that can still arrive
-before the buffer can react. The head beat moves from the ingress buffer into
-the bank queues only when the reorder record has a free slot and every bank that
-the beat targets has queue room and result credit. Each bank queue keeps request
-order, takes up to four writes per edge and is 8 deep. Each per-bank result FIFO
-is 16 deep, and the reorder record holds the bank of each lane for 32 beats.
+``req_ready`` is driven from a register. It is loaded with 1 only if the ingress
+buffer, which holds four hashed beats, has room for every beat already taken and
+one more. The beats already taken include those in the port register and the
+hash register, and the beat that may transfer at the loading edge. A beat that
+leaves the buffer at that edge is counted as gone. The head beat moves from the
+ingress buffer into the bank queues only when the reorder record has a free slot
+and every bank that the beat targets has queue room and result credit for it and
+for the beat that moved at the edge before. Each bank queue keeps request order,
+takes up to four writes per edge and is 8 deep. Each per-bank result FIFO is 16
+deep, and the reorder record holds the bank of each lane for 32 beats.
+
+A skid register sits behind the result port register, and ``res_ready`` reaches
+only these two registers. A beat taken from the result FIFOs at an edge at which
+the port register cannot pass on its own beat waits in the skid register, and no
+further beat is taken until the skid register is empty.
 
 An issue edge at which no lookup is launched to any bank is a launch-free edge.
 There are two kinds. A granted table write takes the next issue edge in every
 bank, with no lookup or read beside it. Once in every 256 edges a reserved edge
 falls due, and it is taken at the first issue edge that the one-in-four rule
-below allows. It launches no lookup, so that each bank can scrub and bank 0 can
-serve a waiting read even under full load. At most one launch-free edge falls in
-any four consecutive issue edges.
+below allows. It launches neither a lookup nor a read, so that every bank gets a
+scrub slot even under full load. At most one launch-free edge falls in any four
+consecutive issue edges.
 
 Latency
 -------
@@ -217,10 +249,9 @@ Latency
 The latency of a lookup is the number of core cycles from the edge at which its
 request beat transfers to the edge that loads its result into the result port
 register. A testbench that samples at clock edges sees the result beat one edge
-after that. A lookup that meets no bank contention waits at most one edge, at a
-launch-free edge. Its latency is limited to 16 cycles (the testbench reports the
-largest as ``uncontended_latency_cycles``), and the pipeline is planned at 13,
-as derived under Latency budget.
+after that. The pipeline gives 14 cycles. A lookup that meets no bank contention
+waits at most one edge, at a launch-free edge, so its latency is 14 or 15 cycles
+against a limit of 16 (derived under Latency budget).
 
 A lookup meets no bank contention when it waits behind no earlier operation in
 the ingress buffer or its bank queue, and ``res_ready`` stays high until its
@@ -235,9 +266,9 @@ Flowlet entry
 -------------
 
 Way w of every set is SRAM w, a ``fakeregfile_128x64`` (one read and one write
-port) behind the wrapper ``sram_1r1w_128x64``, addressed by the set. An entry is
-64 bits with even parity, so the XOR of all 64 bits is 0. An invalid entry is all
-zeros.
+port) behind the wrapper ``sram_1r1w_128x64``, addressed by the set. Every write
+is a whole entry, so the macro's write mask is tied high. An entry is 64 bits
+with even parity, so the XOR of all 64 bits is 0. An invalid entry is all zeros.
 
 .. list-table:: Flowlet entry
    :header-rows: 1
@@ -282,15 +313,22 @@ written by the top with the same index as the top's own list.
 Lookup rule
 -----------
 
-T is the bank time sampled at edge 6. For each way, the check stage computes:
+T is the lookup's time stamp, the bank time that is latched at edge 7 with the
+SRAM address (see Time base and scrubber). For each way, the check stage
+computes:
 
-* usable: valid and parity correct. A way with a parity error counts as invalid,
-  and the lookup pulses ``stat_parity_error`` once, however many ways are wrong.
+* parity error: the 64 bits of the way have odd parity, whatever its valid bit.
+  A way replaced by forwarding holds the forwarded entry and has none.
+* usable: valid and no parity error.
 * hit: usable, and signature and group equal to the lookup's. If several ways
   hit, the lowest one is taken.
 * age: (T - last seen) modulo 2^19.
 * expired: age greater than the lookup's gap.
 * down(x): x equals the next hop of a valid entry of the bank's down-list copy.
+
+A lookup that meets a parity error in any way drives ``stat_parity_error`` high
+once, in the cycle in which it drives ``res_valid``, however many ways are
+wrong.
 
 Let b be bucket[2:0] and h_j the next hop in bucket j of the word. The bucket's
 effective next hop E is h_b if h_b is not down. Otherwise E is the next hop of
@@ -314,8 +352,8 @@ not down. If every bucket of the word is down, E is h_b.
      - E, 0, 1
      - victim := {1, signature, group, E, T} with parity
 
-The victim of a miss is the lowest invalid way (parity errors included), else
-the way with the largest age, ties going to the lowest way.
+The victim of a miss is the lowest way that is not usable (parity errors
+included), else the way with the largest age, ties going to the lowest way.
 
 A bucket word read (``req_read``) reads only the bucket word and returns it on
 ``rd_`` four edges after the partition input register. It touches no flowlet
@@ -324,22 +362,36 @@ entry.
 Forwarding
 ----------
 
-A lookup must see the entry written by every earlier lookup to the same set, as
-if the bank handled its lookups and scrubs one at a time in pipeline order. The
-SRAM latches the read address at edge 6 and the write at edge 8. The writes of
-the two previous pipeline slots are therefore not readable when a lookup reads,
-and the write of the slot before those is. The two unreadable writes are held in
-two bypass registers and matched by set. A matching bypass register replaces the
-read data of its way, whatever flow that way held, and the check stage works on
-the data after forwarding. Whether the slot ahead is to the same set and the same
-flow is compared one stage early from the request fields, so the decide loop at
-edge 8 holds only the way selection, the entry update and its parity. A stage
-added between edges 6 and 8 adds one bypass register.
+A lookup must see the entry written by every earlier lookup or scrub to the same
+set, as if the bank handled them one at a time in pipeline order. The SRAMs latch
+the read address at edge 7 and the write at edge 9, and the write pins are driven
+straight from the decide logic. Seen from one slot's read, the write of the slot
+two ahead is latched at the same edge and the write of the slot one ahead an edge
+later, so neither is readable. The write of the slot three ahead is.
+
+Both unreadable writes come from one bypass register, loaded at edge 9 with the
+written entry (a scrub's clear included), and two small per-way select groups
+registered at the same edge:
+
+* ``bypass_select`` marks the written way if the set whose read the SRAMs latch
+  at that edge is the same. In that slot's check stage the bypass register
+  replaces the read data of that way before any check.
+* ``forward`` marks the written way if the slot entering the check register at
+  that edge is to the same set. That slot's decide then takes the bypass
+  register in place of the checked data of that way.
+
+The one register therefore serves the writes of the slot one ahead and the slot
+two ahead, one slot apart. If both wrote one way, the decide takes the later
+entry. A replaced way takes the written entry whatever flow that way held. The
+set compares are made before the select registers, so the decide loop holds no
+set compare, only the way selection, the entry update and its parity. Whether the
+slot ahead is the same flow, and how the age of its entry ranks against every
+way, are settled in the check stage from the request fields.
 
 A forwarded lookup entry is fresh, with last seen T or T-1, so it ranks among
 the most recently seen ways in the victim choice, which follows the rule above
-without exception. A forwarded scrub clear is an invalid way. Bucket word reads and table writes occupy a slot but touch no
-flowlet entry.
+without exception. A forwarded scrub clear is an invalid way. Bucket word reads
+and table writes occupy a slot but touch no flowlet entry.
 
 The SRAM simulation model returns X for a read that meets a write to the same
 row at the same edge, so a missing bypass fails in simulation.
@@ -386,15 +438,15 @@ next-hop-down event (``down_valid``) or a ``DOWN_ADD`` write acts as follows:
 * Else the list is full, the event is dropped and ``CORE_STATUS.down_overflow``
   is set.
 
-Events are accepted from the first cycle after the top's core reset is released,
-including during bank initialization. Reads of the list never change it, except
-that reading ``DOWN_ENTRY[i]`` clears the event flag of entry i. An entry is
-removed only by a ``DOWN_REMOVE`` write. A removal finds the valid entry with the
-next hop and clears its valid bit and event flag, unless the event flag is set.
-Then the removal is refused, the entry stays, and ``CORE_STATUS.remove_refused``
-is set. A refused removal, or a removal of a next hop that is not listed,
-changes nothing. A removal restores no bucket. The next hop field of an invalid
-entry is not defined.
+An event is sampled by the event port register and takes effect in the list two
+edges later. Events are accepted from the first cycle after the top's core reset
+is released, including during bank initialization. Reads of the list never
+change it, except that reading ``DOWN_ENTRY[i]`` clears the event flag of entry
+i. An entry is removed only by a ``DOWN_REMOVE`` write. A removal finds the valid
+entry with the next hop and clears its valid bit and event flag, unless the event
+flag is set. Then the removal is refused, the entry stays, and
+``CORE_STATUS.remove_refused`` is set. A refused removal, or a removal of a next
+hop that is not listed, changes nothing. A removal restores no bucket.
 
 An event and an AHB list operation (add, remove or entry read) may take effect
 in the same cycle, and the event is then applied first. A removal of the same
@@ -404,33 +456,38 @@ next hops take the two lowest free entries, the event the lower one. A
 cycle, and the event flag set by the event stays set.
 
 Every change of an entry's valid bit or next hop marks the entry dirty. The
-arbiter writes dirty entries, lowest index first, to every bank's copy
-(``tbl_down`` = 1). Copy writes wait until all eight banks have raised
-``stat_init_done``. The event flag is not copied.
+lowest dirty entry is offered to the arbiter through a register, one edge after
+the change, and the arbiter writes it to every bank's copy (``tbl_down`` = 1).
+Copy writes wait until all eight banks have raised ``stat_init_done``. The event
+flag is not copied.
 
 Rebalancer pass
 ===============
 
 A pass walks the groups of bank 0's copy and applies the rebalancer rules to
-each. The following changes start a pass, or extend the one that is
-running:
+each. The following changes start a pass, or extend the one that is running:
 
 * an entry added to the down list,
-* an entry removed from the down list,
+* an entry removed by an accepted ``DOWN_REMOVE``,
 * a granted AHB bucket write, while the list is not empty.
 
-A change starts or extends the pass once every dirty entry of the list has been
-written to every copy. A pass starts at the group that follows the last one
+A change starts or extends the pass once the copy writes of every dirty entry of
+the list have been granted. A pass starts at the group that follows the last one
 processed (group 0 after a core reset) and walks the groups in ring order. Its
 reads are launched after the issue edge of any write granted before them, so
 they see that write.
 
 For each group, the rebalancer reads the group's eight words from bank 0 through
-bank 0's queue, at issue edges at which bank 0 has nothing else to issue (the
-reserved edge included). ``BUCKET_READ`` requests from AHB are served ahead of
-the rebalancer's reads. The rebalancer then computes the new words and requests
-a write for each changed word. It works on one group at a time and moves on when
-the group's writes have been granted.
+bank 0's queue, at issue edges at which that queue is empty and that are not
+launch-free. ``BUCKET_READ`` requests from AHB are served ahead of the
+rebalancer's reads. The rebalancer keeps up to eight reads in flight and an AHB
+read can come beside them, so the queue that records the owner of each read in
+flight holds 16. As the words return, the rebalancer compares their buckets with
+the down list, two buckets a cycle. It then computes the new words one at a time
+and requests a write for each changed word. It works on one group at a time and
+moves on when the group's writes have been granted. A full pass over the 128
+groups under full lookup load took about 10,200 core cycles in a smoke
+simulation of the RTL at commit 7074367.
 
 A change that reaches the pass while it processes a group redoes that group from
 its reads, and the pass then runs on until every group has been checked since the
@@ -439,10 +496,11 @@ in full with no change in between. A granted AHB bucket write to the group being
 processed also redoes the group, whether or not the list is empty, so no write
 is computed from a word older than a granted AHB write.
 
-``CORE_STATUS.pass_active`` is set at the edge at which a change that starts or
-extends a pass is taken (an event or AHB list operation takes effect, or an AHB
-bucket write is granted), and cleared when the pass ends. When it reads 0, no
-bucket of any copy holds a listed next hop, except in unresolved groups.
+``CORE_STATUS.pass_active`` is set at the edge after a pass starts, that is
+after a change has been taken and the copy writes of the list have been granted,
+and cleared when the pass ends. A change that extends a running pass leaves it
+set. When it reads 0 and no change is waiting for its copy writes, no bucket of
+any copy holds a listed next hop, except in unresolved groups.
 
 Table-write arbiter
 ===================
@@ -455,68 +513,81 @@ Three requesters share one arbiter, in fixed priority:
 
 The arbiter grants at an edge G only if the three issue edges before G+1 hold no
 launch-free edge, no reserved edge is due, and all eight banks have raised
-``stat_init_done``. A granted write is launched to every
-bank on the issue edge G+1, with no lookup or read launched on that edge. It
-reaches the partition input register at G+3, and the bucket SRAMs latch it (or
-the down-list copies take it) at G+4 in all eight banks. A table write never
-meets another access on the single SRAM port.
+``stat_init_done``. A granted write is loaded at G+1 into two issue registers,
+one for each row of banks, each driving the bank stages of its own four banks.
+Edge G+1 is its issue edge, on which no lookup or read is launched to any bank.
+The write reaches the bank stages at G+2 and the partition input registers at
+G+3, and the bucket SRAMs latch it (or the down-list copies take it) at G+4 in
+all eight banks. A table write never meets another access on the single SRAM
+port.
+
+A lookup is launched at the issue edge that loads its queue's issue register
+(edge 4). A lookup launched before a table write's issue edge sees the old word
+or down-list state, and one launched after it sees the new one.
 
 The rebalancer decides a rewrite only at the edge at which the arbiter grants it.
 The rewrite latency, from that decision to the landing in all eight copies, is
-therefore 4 cycles, under any load. The limit is 5. The top checks the landing
-from the eight ``stat_write_done`` pulses and keeps the largest latency seen in
-``CORE_STATUS.rewrite_latency_max``, which saturates at 255 if the eight pulses of
-one write do not arrive in one cycle. The testbench reports it as
-``rewrite_latency_cycles``.
+therefore 4 cycles, under any load, against a limit of 5. The top checks the
+landing from the eight ``stat_write_done`` pulses, which it sees after the return
+stage and the landing register, and keeps the largest latency seen in
+``CORE_STATUS.rewrite_latency_max``. It saturates at 255 if the eight pulses of
+one write do not arrive in one cycle.
 
-With no other table write pending, a list change lands in every copy within 16
+With no other table write pending, a list change lands in every copy within 17
 core cycles of the edge that samples its event at the port.
 
 Time base and scrubber
 ======================
 
-Time is counted in ticks of 1,024 core cycles. The top sends ``tick`` once every
-1,024 cycles through the same fixed stages as requests, so every bank receives it
-at the same edge and all banks hold the same 19-bit time. The bank time is 0
-after reset and counts ticks modulo 2^19. Gap times are 16 bits of ticks.
+Time is counted in ticks of 1,024 core cycles. The top's tick register carries a
+one-cycle pulse once every 1,024 edges, which goes through the bank stage like a
+request, so every bank takes it at the same edge and all banks hold the same
+19-bit time. The bank time is 0 after reset and counts ticks modulo 2^19. Gap
+times are 16 bits of ticks.
 
-The bank time increments at the edges R + 1024k + c for k = 1, 2, and so on.
-R is the edge defined under The first cycle after a reset, and c is a constant of
-the design between 0 and 16. A lookup's edge 6 lies between 6 edges after its
-request transfers and 6 edges before its result beat first appears, so the
-reference model knows T exactly unless that window, widened by c, contains a
-tick.
+Every bank's input register takes the tick at the edges R + 1024k + 3, and the
+bank time increments at the edges R + 1024k + 4, for k = 1, 2 and so on, where R
+is the edge defined under Reset release. A lookup's time stamp T counts every
+increment up to and including its partition input edge (edge 6), so a tick taken
+by the input register at edge E counts only for lookups taken at E+1 or later.
+The partition input edge of a lookup lies at least 6 edges after the edge that
+accepts its request and at least 8 edges before the edge that loads its result
+into the result port register. The reference model knows T exactly unless an
+increment falls within that window.
 
-The scrubber keeps a wrapped time from making a stale entry look fresh. In every
-slot in which nothing reaches the partition input (no request and no table
-write), the bank launches a scrub of the next set, round robin from 0 to 127,
-through the lookup pipeline. The scrub reads every way at edge 6 and checks it
-at edge 7. At edge 8 it clears at most one way, the lowest usable way whose age
-exceeds 2^18 ticks, by writing all zeros. That write enters the bypass registers
-like a lookup's write. A scrub produces no result and pulses no parity error.
+The scrubber keeps a wrapped time from making a stale entry look fresh. Once
+initialization has ended, in every slot in which the partition input register
+holds neither a request nor a table write, the bank launches a scrub of the next
+set, round robin from 0 to 127, through the lookup pipeline. A bucket word read
+is a request, so its slot carries no scrub. The scrub reads every way at edge 7
+and checks it at edge 8. At edge 9 it clears at most one way, the lowest usable
+way whose age exceeds 2^18 ticks, by writing all zeros. A way with a parity error
+is not usable, so a scrub never clears it. The clear enters the bypass register
+like a lookup's write. A scrub produces no result and never drives
+``stat_parity_error``.
 
-Every issue edge that launches nothing to a bank gives that bank a scrub slot.
-Even under full load each reserved edge does so, unless it carries a read to
-bank 0, so a set is visited at least once in 128 x 256 = 32,768 cycles
-(32 ticks). The reads of a pass can delay bank 0's scrubs by the length of the
-pass. Either way the margin to the 2^18 ticks after which an entry is cleared,
-and to the 2^19 ticks after which its age would wrap, is large.
+Every issue edge that launches nothing to a bank, other than a table write's
+issue edge, gives that bank a scrub slot. A reserved edge launches nothing to any
+bank and falls at most 259 edges after the one before, so even under full load a
+set is visited at least once in 128 x 259 = 33,152 cycles (about 32 ticks). The
+margin to the 2^18 ticks after which an entry is cleared, and to the 2^19 ticks
+after which its age would wrap, is large.
 
 Initialization
 ==============
 
 While its reset is asserted, a bank resets its control state, sets its time to 0,
 marks every entry of its down-list copy invalid and drives ``stat_init_done``
-low. After reset it writes zero to every set of every way, one set per cycle
-(128 cycles), and then raises ``stat_init_done``. The bucket SRAMs are not
-initialized. Software loads them, and the result of a lookup to a word that has
-not been written since power-up is undefined.
+low. After reset it writes zero to every set, with the write enable of every way
+asserted, one set per cycle (128 cycles), and then raises ``stat_init_done``.
+The bucket SRAMs are not initialized. Software loads them, and the result of a
+lookup to a word that has not been written since power-up is undefined.
 
 The top holds ``req_ready`` low until all eight banks have raised
 ``stat_init_done``. ``STATUS.core_ready`` is 1 when the core is out of reset and
-all eight banks are initialized. ``req_ready`` rises at most 200 core cycles
-after R. At core reset the gap table returns to 0xFFFF in every entry, the down
-list is emptied, and ``CORE_STATUS`` and ``PARITY_ERRORS`` are cleared.
+all eight banks are initialized. At core reset the gap table returns to 0xFFFF
+in every entry, the down list is emptied, and ``CORE_STATUS`` and
+``PARITY_ERRORS`` are cleared.
 
 Clocks and resets
 =================
@@ -548,12 +619,14 @@ the data held stable by the sender.
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each is
 asserted asynchronously and released through a two-flop synchronizer in its own
-domain, and each is also synchronized into the other domain. Registers that need
-a reset use a synchronous one, since no ASAP7 scan flop has an asynchronous
-reset, so both clocks must run during every reset. The partitions get a
-synchronous reset from the top's core synchronizer through the same fixed stages
-as the request, so all eight banks leave reset at the same edge. No port accepts
-a transfer while the logic behind it is in reset or still initializing.
+domain, and each is also synchronized into the other domain. The synchronizer
+flops are the only ones with an asynchronous clear. Registers that need a reset
+use a synchronous one, since no ASAP7 scan flop has an asynchronous reset, so
+both clocks must run during every reset. The partitions get a synchronous reset
+from the top's core synchronizer through the same fixed stages as the request
+(the issue register and the bank stage), so all eight banks leave reset at the
+same edge. No port accepts a transfer while the logic behind it is in reset or
+still initializing.
 
 Core reset alone
 ----------------
@@ -571,9 +644,11 @@ Core reset alone
   synchronized core reset is asserted, so a write of 1 during the reset does not
   clear it). Fabric-domain registers keep working.
 * A core access (one that crosses the bridge) that is waiting, or that starts
-  while ``STATUS.core_ready`` reads 0, ends with the two-cycle ERROR response. The core
-  side takes a request only after it has seen the request low since its own
-  reset ended, so a transfer is completed whole or dropped whole.
+  while ``STATUS.core_ready`` reads 0, ends with the two-cycle ERROR response.
+  The core side takes a request only after it has seen the request low since its
+  own reset ended, so a transfer is completed whole or dropped whole. A waiting
+  access can end with ERROR after the core has already performed it, and
+  ``STATUS.core_reset_seen`` is set in every such case.
 
 Software learns of the reset from ``STATUS.core_reset_seen`` and reloads the
 bucket table and the down list (integration notes, section Software after a core
@@ -585,9 +660,10 @@ Fabric reset alone
 * The AHB slave drives ``hreadyout`` high, ``hresp`` OKAY and ``hrdata`` 0, and
   takes no transfer. ``BUCKET_DATA0`` to ``BUCKET_DATA3`` clear to 0 and
   ``STATUS.core_reset_seen`` is set (its reset value).
-* The core side of the bridge is reset through its synchronizer of ``hresetn``.
-  A core operation that the core side took before that takes effect, and one
-  that it had not taken is dropped.
+* The core side of the bridge takes no new request until it has seen the request
+  low, through its synchronizer of ``hresetn``. A core operation that the core
+  side took before the reset takes effect, and one that it had not taken is
+  dropped.
 * Lookups, events, passes and every core-domain register go on undisturbed.
 
 Both resets
@@ -598,45 +674,66 @@ released in any order and overlap in any way, and each must meet its own minimum
 length. After both are released, ``STATUS.core_ready`` stays 0 until the banks
 have initialized.
 
-The first cycle after a reset
------------------------------
+Reset release
+-------------
 
-R is the first core edge at which ``rst_n`` is sampled high after a reset. The
-core domain leaves reset at edge R+1, and every input sampled from edge R+2 on
-is taken, so an event present in the first cycle after the release is accepted.
-If ``rst_n`` rises close to an edge, the synchronizer may take one edge more, and
-the design must work either way. The fabric domain leaves ``hresetn`` in the same
-way on ``hclk``, and an AHB transfer whose address phase is in the first cycle
-after the release is served.
+R is the first core edge at which ``rst_n`` is sampled high after a reset. If
+``rst_n`` rises close to an edge, the synchronizer may take one edge more, and
+every edge below moves with R. The design works either way.
+
+.. list-table:: Core reset release
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Event
+   * - R+1
+     - the core synchronizer output rises, and the top's core domain leaves
+       reset
+   * - R+2
+     - first edge at which the event port register samples ``down_valid``, so an
+       event present in the first cycle after the release is taken. It reaches
+       the list at R+4.
+   * - R+4
+     - the input register of every bank first samples its ``rst_n`` high, and
+       initialization starts
+   * - R+132
+     - every bank raises ``stat_init_done``
+   * - R+135
+     - ``req_ready`` first rises
+   * - R+1027
+     - every bank first takes a tick, and then every 1,024 edges
+   * - R+1028
+     - the bank time first increments
+
+``STATUS.core_ready`` reads 1 two to three ``hclk`` cycles after ``req_ready``
+rises. The fabric domain leaves ``hresetn`` through its own two-flop
+synchronizer on ``hclk``, and an AHB transfer whose address phase is in the
+first cycle after the release is served.
 
 Minimum reset lengths
 ---------------------
 
-Each reset must stay asserted long enough for both two-flop synchronizers that
-receive it, the bank reset stages and the bridge handshake, with both clocks
-running.
-
 .. list-table:: Minimum reset lengths
    :header-rows: 1
-   :widths: 15 45 40
+   :widths: 15 35 50
 
    * - Reset
      - Minimum length
      - Covers
    * - ``rst_n``
-     - 16 core cycles and 8 fabric cycles, whichever is longer (16 ns)
-     - core synchronizer, bank reset stages, fabric synchronizer of the core
-       reset
+     - 4 core cycles and 2 fabric cycles, both (4.0 ns at the functional
+       clocks)
+     - the core synchronizer, the issue register, the bank stage and the
+       partition input register, with the 2 cycles for which a bank needs its
+       ``rst_n`` low, and the fabric synchronizer of the core reset
    * - ``hresetn``
-     - 8 fabric cycles plus 16 core cycles (27.3 ns)
-     - fabric synchronizer, then the core synchronizer of the fabric reset and
-       the end of a core-side handshake
+     - 2 fabric cycles (4.0 ns)
+     - the fabric synchronizer, and the core synchronizer of the fabric reset that
+       makes the core side of the bridge wait for the request to go low
 
-.. note::
-
-   The lengths are provisional. They rest on two flops per synchronizer and
-   three fixed stages from the top's core synchronizer to a bank, and will be
-   confirmed against the stage counts of the RTL.
+The testbench holds ``rst_n`` for 23 core cycles and ``hresetn`` for 14 fabric
+cycles, above both minimums.
 
 Modes
 =====
@@ -649,14 +746,15 @@ Modes
      - ``scan_en``, ``scan_mode``
      - Clocks
    * - ``func``
-     - 0, 0
+     - 0, 0 (case analysis)
      - ``core_clk`` at 1.41 GHz, ``fabric_clk`` at 500 MHz
    * - ``shift``
      - 1, 1 (case analysis)
      - both at 200 MHz
 
 Capture cycles (``scan_en`` 0 with ``scan_mode`` 1) run on the functional paths
-and are not a timed mode of the block.
+and are not a timed mode of the block. The timing of the scan ports in each mode
+is given in the integration notes.
 
 Scan
 ====
@@ -700,27 +798,28 @@ flop shifts. SRAM clocks are not gated, because each SRAM has its own enables.
 Floorplan
 =========
 
-The die is a rectangle with its long side north. Its planned size is
-610 x 340 um, derived under Die outline, and it is fixed at RTL freeze, after
-both levels have been synthesized. The partitions sit in two rows of four, all in R0, with 12 um
-channels between them. Banks 0 to 3 form the north row from west to east, and
-banks 4 to 7 the south row. A strip 40 um tall along the north edge holds the
-top logic. Every port is on the north edge, because the ingress pipeline abuts
-that edge and the MMU's buffer macros face the other three sides. The request
-lanes and their result lanes sit side by side in lane order, following the pin
-order of the ingress pipeline. The clock pin is at the middle of the edge, and
-AHB, events and scan are at the two ends.
+The die is a rectangle with its long side north. As placed it is 533.952 x
+341.010 um (1.57:1), short of the required outline near 1.8:1 for the reasons
+given under Die outline. The partitions
+sit in two rows of four, all in R0, with 12 um channels between them. Banks 0 to
+3 form the north row from west to east, and banks 4 to 7 the south row. A strip
+40 um tall along the north edge holds the top logic. Every port is on the north
+edge, because the ingress pipeline abuts that edge and the MMU's buffer macros
+face the other three sides. The request lanes and their result lanes sit side by
+side in lane order, following the pin order of the ingress pipeline. The clock
+pin is at the middle of the edge, and AHB, events and scan are at the two ends.
 
 The bank stages of the north row sit in the strip above each partition. Those of
 the south row sit in the middle channel above each partition, and their wires
 cross the north row on M7.
 
-The partition is about 140 x 140 um. West to east, it holds a stack of four
-flowlet SRAMs (MY, pins east), the flowlet decide logic, a second stack of four
-(R0, pins west), and then two facing pairs of bucket SRAMs (MY and R0) along the
-south edge with their logic between them. The area north of the bucket SRAMs
-holds the port registers, the down-list copy and control. Every partition pin is
-on its north edge, the clock pin at its middle.
+The partition is 120.96 x 140.40 um. Its height is set by the stack of four
+flowlet SRAMs and its width by the synthesized area at 62% utilization. West to
+east, it holds a stack of four flowlet SRAMs (MY, pins east), the flowlet decide
+logic, a second stack of four (R0, pins west), and then two facing pairs of
+bucket SRAMs (MY and R0) along the south edge with their logic between them. The
+area north of the bucket SRAMs holds the port registers, the down-list copy and
+control. Every partition pin is on its north edge, the clock pin at its middle.
 
 Partitions route signals and supplies on M1 to M6. The top routes signals on M1
 to M7 and supplies on M7 to M9. M8 and M9 carry power, and M7 joins them to the
@@ -745,7 +844,8 @@ The block's port registers are clocked at the arrival target derived under Port
 delays. The partition trunk is planned at 150 ps from ``clk`` to each partition
 clock pin, and the partition's own insertion to its port registers at 150 ps, so
 partition port registers arrive at the same mean as the block's. Both figures
-are estimates, to be measured on the routed blocks.
+are estimates. The partition's latency target is taken from the routed partition
+(integration notes, section Clocks).
 
 Sizes and margins
 =================
@@ -754,20 +854,24 @@ Partition area
 --------------
 
 Utilization is the area of every instance, cells and macros, over the core area,
-as the floorplan step of the flow counts it. The figures below use an average
-ASAP7 cell area of about 0.12 um2, which is an estimate to be replaced by the
-synthesized figure.
+as the floorplan step of the flow counts it. The figures below come from the
+synthesis of the partition at ``WAYS`` = 8 (19,254 instances with the 12
+macros, partition trial record). Scan flops are swapped in after the floorplan,
+so every flop is counted at the size of its scan flop, 0.0729 um2 larger.
 
-.. list-table:: Partition area (estimate)
+.. list-table:: Partition area (synthesized)
    :header-rows: 1
    :widths: 50 20 30
 
    * - Item
      - Count
      - Area (um2)
-   * - Standard cells, 32,000 at 0.12 um2
-     - 32,000
-     - 3,840
+   * - Standard cells, as synthesized
+     - 19,242
+     - 2,354
+   * - Flops at scan size, 0.0729 um2 more each
+     - 1,743
+     - 127
    * - ``fakeregfile_128x64``, 8.36 x 33.6 um
      - 8
      - 2,247
@@ -776,54 +880,70 @@ synthesized figure.
      - 5,618
    * - Total
      -
-     - 11,705
+     - 10,347
    * - Core area at 62% utilization
      -
-     - 18,879
+     - 16,688
 
-The square root of 18,879 um2 is 137 um. The height is also set by the flowlet
-stack, four SRAMs of 33.6 um, 134.4 um in all. Rounded up to leave 2.8 um above
-and below it for halos, the partition is planned at 140 x 140 um (19,600 um2,
-60% utilization at the estimated cells). The standard cells fill about a third
-of the area outside the macros, which leaves room for hold buffers and repair.
+The core height is set by the flowlet stack, four SRAMs of 33.6 um (134.4 um)
+with their halos and the gaps between them, at 139.32 um. The width follows from
+the area, 16,688 / 139.32 = 119.78 um, rounded up to 119.88 um on the 1.08 um
+grid. With a margin of 0.54 um on each side the partition is 120.96 x 140.40 um,
+at 62% utilization.
 
-At 4 ways, about two fifths of the cells and half of the flowlet SRAMs go. The
-same count then gives about 14,600 um2 (estimate), about 121 um square, and the
-outline would be redrawn at RTL freeze.
+The partition has about 19,000 cells against the 32,000 that the plan estimated,
+with ``WAYS`` already at its upper limit of 8. The average cell is 0.122 um2,
+close to the 0.12 um2 that the plan assumed, so the estimate erred in the count.
+The standard cells fill about 28% of the core outside the macros, which leaves
+room for hold buffers and repair. After repair the placed partition holds 25,538
+cells at 66.1% utilization (partition trial record).
 
 Partition pins
 --------------
 
-The partition has 375 pins, all on its 140 um north edge. On M5, with a
-48 nm pitch, the edge has about 2,900 tracks, so pins take about 13% of them.
+The partition has 375 pins, all on its 120.96 um north edge. On M5, with a
+48 nm pitch, the edge has 2,520 tracks, so pins take about 15% of them.
 
 Die outline
 -----------
 
-.. list-table:: Die outline (planned)
+The width holds four partitions, three 12 um channels and 7 um at each side,
+rounded up to a 0.432 um grid. The height holds the 40 um strip, two partitions,
+the 12 um middle channel and 8 um at the south edge, rounded up to the 0.27 um
+row.
+
+.. list-table:: Die outline (as placed)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Size (um)
-   * - Width: 4 partitions of 140, 3 channels of 12, 7 at each side
-     - 610
-   * - Height: strip of 40, 2 partitions of 140, middle channel of 12, 8 at the
-       south edge
-     - 340
+   * - Width: 4 partitions of 120.96, 3 channels of 12, 7 at each side
+     - 533.952
+   * - Height: strip of 40, 2 partitions of 140.40, middle channel of 12, 8 at
+       the south edge
+     - 341.010
    * - Aspect ratio
-     - 1.79 : 1
+     - 1.57 : 1
 
-The top's budgets carry 50,000 cells (an estimate, above the 34,000 first
-estimated, because the top's storage alone is about 13,000 flops). At 0.12 um2
-that is 6,000 um2, against 24,400 um2 in the strip, besides the middle channel
-and the channels between partitions, which hold the south row's bank stages and
-repeaters. The outline stays open until
-both levels have been synthesized.
+The requirement of an outline near 1.8:1 is therefore not met yet. The plan
+assumed partitions of 32,000 cells, about 140 um wide, which gave 610 x 340 um
+(1.79:1). The partition as synthesized has about 19,000 cells and, at 62%
+utilization, is 120.96 um wide, so the die comes out at 1.57:1. At the same
+height, 1.8:1 needs a width of about 614 um, that is partitions about 141 um
+wide, which at the synthesized area would mean about 53% utilization. The
+planned outline and 62% partition utilization cannot both hold with the
+partition as synthesized. The outline is fixed at RTL freeze.
 
-The north edge carries 819 pins over about 596 um. On M5 alone that is
-about 7% of the tracks. The south row's bank buses, about 240 wires per bank,
-cross the north row on M7, taking about 10% of its vertical tracks.
+Synthesis of the top gives 57,214 cells with the eight partitions, 18,348 of
+them registers (top-level trial placement, runs 9 and 10), above the 50,000
+that the plan's budgets for the top carry. Placed in the outline above, the top
+fills 50.7% of its standard-cell rows (run 10). The middle channel and the
+channels between partitions hold the south row's bank stages and repeaters.
+
+The north edge carries 819 pins, about 7% of its M5 tracks. The south row's bank
+buses, about 240 wires per bank, cross the north row on M7 and take about 13% of
+the vertical tracks above each north-row partition (estimate).
 
 IR drop
 -------
@@ -834,13 +954,13 @@ so a cell inside a partition sees the sum of the two drops. The limit is
 therefore shared, 0.7% in the partition and 2.3% in the top. The top gets the
 larger share because it carries the current of all eight partitions from the
 bumps through M9, M8 and M7, while a partition spreads only its own current over
-140 um from straps fed across its whole area. At 0.7 V the shares are 4.9 mV and
-16.1 mV.
+its 121 x 140 um from straps fed across its whole area. At 0.7 V the shares are
+4.9 mV and 16.1 mV.
 
 The analysis assumes:
 
 * Power enters from a micro-bump array with each rail on a 40 um square grid, the
-  two rails offset by half a pitch, about 120 bumps per rail over the die
+  two rails offset by half a pitch, about 110 bumps per rail over the die
   (estimate).
 * The analysis is fed on the bump pad shapes only.
 * M8 and M9 have the extraction rules' resistance.
@@ -848,32 +968,34 @@ The analysis assumes:
   per ``fakeram_256x128``, which is 56 mW per partition and 448 mW for the block.
   Logic power comes from the activity of the workload run.
 
-The SRAM power alone is about 2.2 W/mm2 over the die, and about 5 mA per bump at
+The SRAM power alone is about 2.5 W/mm2 over the die, and about 6 mA per bump at
 0.7 V (estimate).
 
 Latency budget
 --------------
 
-The lookup pipeline has 13 registers, edges 0 to 12, which give a latency of 12
+The lookup pipeline has 15 registers, edges 0 to 14, which give a latency of 14
 cycles. A lookup without contention waits at most one launch-free edge, which
-gives 13. The
-limit is 16, so closure may add at most three stages. A stage added between edges
-6 and 8 also adds a bypass register.
+gives 15, the figure that the latency run measured. The limit is 16. The plan had
+13 registers, and closure added two, the hash register (edge 1) and the landing
+register (edge 12), so one more stage is allowed. A stage added between the SRAM
+address latch (edge 7) and the decide (edge 9) would leave a third write
+unreadable, which the forwarding would then have to cover as well.
 
 Throughput
 ----------
 
 The sustained throughput must be at least 3.6 lookups per cycle on uniformly
-hashed flows (the testbench reports it as ``lookups_per_cycle``). Four lanes per
-cycle spread over eight banks give each bank 0.5 lookups per edge on average.
-A bank issues one operation per edge, less its launch-free edges. Without table
-writes it loses only the reserved edge (1 in 256), and with table writes at their
-highest rate it keeps 3 edges in 4. Either way it runs at most two thirds loaded.
-The 8-deep queues absorb the beats that send several lanes to one bank, so the
-head beat of the ingress buffer rarely waits for queue room. Result credit (16
-per bank) and the reorder record (32 beats) cover the 10 edges from queue write
-to result FIFO read, so neither limits the rate. Bank 0's reads for the
-rebalancer use only its idle edges and take nothing from lookups.
+hashed flows. Four lanes per cycle spread over eight banks give each bank 0.5
+lookups per edge on average. A bank issues one operation per edge, less its
+launch-free edges. Without table writes it loses only the reserved edge (1 in
+256), and with table writes at their highest rate it keeps 3 edges in 4. Either
+way it runs at most two thirds loaded. The 8-deep queues absorb the beats that
+send several lanes to one bank, so the head beat of the ingress buffer rarely
+waits for queue room. Result credit (16 per bank) and the reorder record (32
+beats) cover the 11 edges from queue write to result FIFO read, so neither limits
+the rate. Bank 0's reads use only issue edges at which its queue is empty and
+take nothing from lookups.
 
 Port delays
 -----------
