@@ -50,3 +50,9 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 # equivalence
 # $(call prove_equal,FOLDER,JOB) runs in the real folder, with its inputs one folder below
 prove_equal = cd $(realpath $(1)) && $(EQCHECK) --config $(2)
+
+# settings of the layout program that the flow's variables lack, for a level's flow command line
+# $(call cts_skew_bound,PS): the tree builder spends skew on timing unless a bound is given
+cts_skew_bound = -max_skew $(1)
+# after detailed routing: repair on extracted wires, to the hold margin in ROUTED_HOLD_MARGIN
+ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
