@@ -11,7 +11,8 @@ model = ["sim/fakeram_256x128.v"]
 
 [files]
 synth = "build/bank/synth/ecmp_bank.v"
-def = "build/bank/3_place.def"
+def = "build/bank/6_final.def"
+gds = "build/bank/flow/results/asap7/ecmp_bank/base/6_final.gds"
 
 # modes
 [[mode]]

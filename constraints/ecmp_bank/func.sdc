@@ -9,5 +9,8 @@ set output_budget 355
 
 source constraints/ecmp_bank/clock.sdc
 
+# The driver stands alone on its line, since the partition views are written without it.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
 # scan_en is left free here so that the flow times and repairs the shift paths too
 source constraints/ecmp_bank/ports.sdc

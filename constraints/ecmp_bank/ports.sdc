@@ -1,5 +1,4 @@
-# drivers and loads at the partition edge
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# loads at the partition edge
 set_load 10 [all_outputs]
 
 # budgets from the mean clock arrival at the registers

@@ -7,12 +7,16 @@ ASAP7_LIB := $(ASAP7)/lib/NLDM
 VT_FLAVOURS := LVT RVT SLVT
 vt_tag = $(patsubst %VT,%,$(1))
 
-slow_libs = $(foreach vt,$(VT_FLAVOURS), \
-  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# $(call corner_libs,SS), FF or TT
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+slow_libs = $(call corner_libs,SS)
+fast_libs = $(call corner_libs,FF)
+typical_libs = $(call corner_libs,TT)
 
 cell_lefs = $(foreach vt,$(VT_FLAVOURS),$(ASAP7)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
@@ -32,3 +36,8 @@ DONT_USE_NO_ASYNC := $(DONT_USE_COMMON) DFFASRHQNx1*
 # Layout may resize the scan flops but never adds a plain or asynchronous flop. The platform sets its own
 # list, so this one goes on the flow's command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQN* DFFHQx4* DFFLQ* DFFASRHQNx1* DHL* DLL*
+
+# Every resize, buffer and rebuilt cone in layout takes the fastest flavour, which turned a block with
+# 13% SLVT cells after synthesis into 43% after placement. Layout keeps the SLVT cells that synthesis
+# chose and adds none, so the share can only fall.
+LAYOUT_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL

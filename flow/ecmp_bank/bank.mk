@@ -6,9 +6,9 @@ BANK_FLOW := $(BANK_BUILD)/flow
 BANK_RESULTS := $(call flow_results,ecmp_bank,$(BANK_FLOW))
 SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: bank bank-synth bank-floorplan bank-place bank-check bank-check-bad bank-early bank-image bank-clean
+.PHONY: bank bank-synth bank-floorplan bank-place bank-check bank-check-bad bank-early bank-image bank-routed-image bank-clean
 
-bank: bank-place bank-check bank-image
+bank: bank-final bank-check bank-views bank-image bank-routed-image
 
 # sources, the package first
 BANK_RTL := rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv rtl/sram_1r1w_128x64.sv rtl/sram_1rw_256x128.sv \
@@ -25,18 +25,45 @@ $(BANK_SYNTH)/ecmp_bank.v: $(BANK_RTL) $(BANK_SDC) $(BANK_SDC_PARTS) tools/synth
 	@cat $(BANK_SYNTH)/counts.txt
 
 # floorplan and placement
-BANK_LAYOUT_SCRIPTS := $(wildcard flow/ecmp_bank/*.tcl flow/common/*.tcl) flow/ecmp_bank/config.mk \
+BANK_REPORT_SCRIPTS := flow/ecmp_bank/views.tcl flow/ecmp_bank/cell_counts.tcl flow/ecmp_bank/routed_image.tcl \
+  flow/common/write_def.tcl flow/common/save_image.tcl
+BANK_LAYOUT_SCRIPTS := $(filter-out $(BANK_REPORT_SCRIPTS),$(wildcard flow/ecmp_bank/*.tcl flow/common/*.tcl)) flow/ecmp_bank/config.mk \
   flow/common/asap7.mk
 
 bank-floorplan: $(BANK_BUILD)/2_floorplan.def
 bank-place: $(BANK_BUILD)/3_place.def
 
 # A new netlist or script starts the flow from its first stage.
-$(BANK_RESULTS)/3_place.odb: $(BANK_SYNTH)/ecmp_bank.v $(BANK_BUILD)/outline.mk $(BANK_SDC) $(BANK_SDC_PARTS) $(BANK_LAYOUT_SCRIPTS)
+# The tree is held to 30 ps of skew, and timing is repaired once more on the routed wires.
+bank_flow = $(call place_and_route,ecmp_bank,flow/ecmp_bank/config.mk,$(BANK_FLOW),$(BANK_SYNTH)/ecmp_bank.v,$(BANK_SDC), \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(call cts_skew_bound,30)' \
+  POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) $(1))
+
+$(BANK_RESULTS)/3_place.odb: $(BANK_SYNTH)/ecmp_bank.v $(BANK_BUILD)/outline.mk $(BANK_SDC) $(BANK_SDC_PARTS) $(BANK_LAYOUT_SCRIPTS) \
+    tools/routed_repair.tcl
 	rm -rf $(BANK_FLOW)
-	$(call place_and_route,ecmp_bank,flow/ecmp_bank/config.mk,$(BANK_FLOW),$<,$(BANK_SDC),DONT_USE_CELLS='$(FLOW_DONT_USE)' place)
+	$(call bank_flow,place)
 
 $(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/3_place.odb
+
+# clock tree, global route, detailed route and the final layout with its GDS
+.PHONY: bank-cts bank-grt bank-route bank-final
+bank-cts: $(BANK_BUILD)/4_cts.def
+bank-grt: $(BANK_BUILD)/5_1_grt.def
+bank-route: $(BANK_BUILD)/5_route.def
+bank-final: $(BANK_BUILD)/6_final.def
+
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb
+	$(call bank_flow,cts)
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+	$(call bank_flow,grt)
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+	$(call bank_flow,route)
+
+$(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
+	$(call bank_flow,finish)
 
 $(BANK_BUILD)/%.def: $(BANK_RESULTS)/%.odb
 	$(call write_def,$<,$@)
@@ -59,6 +86,13 @@ bank-image: doc/images/ecmp_bank_placed.png
 doc/images/ecmp_bank_placed.png: $(BANK_BUILD)/3_place.def
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(sram_lefs)' \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/save_image.tcl > $(BANK_BUILD)/image.log 2>&1
+
+# picture of the routed partition
+bank-routed-image: doc/images/ecmp_bank_routed.png
+
+doc/images/ecmp_bank_routed.png: $(BANK_BUILD)/6_final.def flow/ecmp_bank/routed_image.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(sram_lefs)' \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/ecmp_bank/routed_image.tcl > $(BANK_BUILD)/routed_image.log 2>&1
 
 bank-clean:
 	rm -rf $(BANK_BUILD)
@@ -83,3 +117,58 @@ bank-check-bad:
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BANK_BUILD)/check_floorplan_bad.log 2>&1; \
 	  test $$? -ne 0 && grep -q "CHECK FAILED" $(BANK_BUILD)/check_floorplan_bad.log
 	@grep -c ^FAIL $(BANK_BUILD)/check_floorplan_bad.log
+
+# Partition views for the top: the abstract and one timing model a corner, each corner in a session of
+# its own, from the latest stage (BANK_VIEW_STAGE=3_place or 4_cts for an earlier one). The model is
+# written from the constraints without the driving cell, which it would count into every arc.
+BANK_VIEWS := $(BANK_BUILD)/views
+BANK_VIEW_STAGE ?= 6_final
+BANK_VIEW_CORNERS := slow fast typical
+BANK_VIEW_FILES := $(BANK_VIEWS)/ecmp_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/ecmp_bank_$(corner).lib)
+view_parasitics_3_place := placement
+view_parasitics_4_cts := placement
+view_parasitics_5_1_grt := global_routing
+view_parasitics_5_route := extracted
+view_parasitics_6_final := extracted
+view_libs_slow = $(slow_libs) $(sram_libs)
+view_libs_fast = $(fast_libs) $(sram_libs)
+view_libs_typical = $(typical_libs) $(sram_libs)
+
+.PHONY: bank-views
+bank-views: $(BANK_VIEWS)/$(BANK_VIEW_STAGE).done
+	@cat $(BANK_VIEWS)/latency_*.txt
+
+$(BANK_VIEWS)/ecmp_bank_views.sdc: $(BANK_SDC) $(BANK_SDC_PARTS)
+	mkdir -p $(BANK_VIEWS)
+	sed '/^set_driving_cell/d' $(BANK_SDC) > $@
+
+$(BANK_VIEWS)/$(BANK_VIEW_STAGE).done: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb $(BANK_VIEWS)/ecmp_bank_views.sdc \
+    flow/ecmp_bank/views.tcl flow/ecmp_bank/wire_rc.tcl
+	rm -f $(BANK_VIEWS)/*.done
+	$(foreach corner,$(BANK_VIEW_CORNERS), \
+	  env LAYOUT_DB=$< VIEW_CORNER=$(corner) VIEW_LIBS='$(view_libs_$(corner))' \
+	    VIEW_SDC=$(BANK_VIEWS)/ecmp_bank_views.sdc VIEW_TREE=$(if $(filter 3_place,$(BANK_VIEW_STAGE)),0,1) \
+	    VIEW_PARASITICS=$(view_parasitics_$(BANK_VIEW_STAGE)) VIEW_RCX_RULES=$(ASAP7)/rcx_patterns.rules PLATFORM_DIR=$(ASAP7) \
+	    VIEW_SPEF=$(BANK_VIEWS)/$(corner).spef \
+	    VIEW_WIRE_RC=flow/ecmp_bank/wire_rc.tcl VIEW_LIB=$(BANK_VIEWS)/ecmp_bank_$(corner).lib \
+	    VIEW_LEF='$(if $(filter slow,$(corner)),$(BANK_VIEWS)/ecmp_bank.lef)' \
+	    VIEW_LATENCY=$(BANK_VIEWS)/latency_$(corner).txt \
+	  $(call layout_script,flow/ecmp_bank/views.tcl,$(BANK_VIEWS)/views_$(corner).log) &&) true
+	echo $(BANK_VIEW_STAGE) > $@
+
+$(BANK_VIEW_FILES): | $(BANK_VIEWS)/$(BANK_VIEW_STAGE).done
+
+# timing of a stage at both corners with the sign-off constraints, and its cell counts
+.PHONY: bank-timing
+bank-timing: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb
+	mkdir -p $(BANK_BUILD)/timing
+	$(foreach corner,slow fast, \
+	  env LAYOUT_DB=$< VIEW_CORNER=$(corner) VIEW_LIBS='$(view_libs_$(corner))' VIEW_SDC=$(BANK_SDC) \
+	    VIEW_TREE=$(if $(filter 3_place,$(BANK_VIEW_STAGE)),0,1) VIEW_PARASITICS=$(view_parasitics_$(BANK_VIEW_STAGE)) \
+	    VIEW_RCX_RULES=$(ASAP7)/rcx_patterns.rules VIEW_SPEF=$(BANK_BUILD)/timing/$(corner).spef PLATFORM_DIR=$(ASAP7) \
+	    VIEW_WIRE_RC=flow/ecmp_bank/wire_rc.tcl \
+	    VIEW_LIB= VIEW_LEF= \
+	  $(call layout_script,flow/ecmp_bank/views.tcl,$(BANK_BUILD)/timing/$(BANK_VIEW_STAGE)_$(corner).log) &&) true
+	env LAYOUT_DB=$< $(call layout_script,flow/ecmp_bank/cell_counts.tcl,$(BANK_BUILD)/timing/$(BANK_VIEW_STAGE)_cells.log)
+	@grep -H "^worst slack\|^tns" $(BANK_BUILD)/timing/$(BANK_VIEW_STAGE)_*.log
+	@tail -1 $(BANK_BUILD)/timing/$(BANK_VIEW_STAGE)_cells.log

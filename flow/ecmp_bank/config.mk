@@ -43,9 +43,20 @@ export POST_GLOBAL_PLACE_TCL = $(BANK_SCRIPTS)/place.tcl
 export POST_RESIZE_TCL = $(BANK_SCRIPTS)/resize.tcl
 export TNS_END_PERCENT = 100
 
+# wire estimates, with clock wires on M5
+export LAYER_PARASITICS_FILE = $(BANK_SCRIPTS)/wire_rc.tcl
 
-# clock tree: port budgets are read again once the tree exists
+# clock tree: SRAM clocks hung on the register tree, port budgets read again once the tree exists
+export PRE_CTS_TCL = $(BANK_SCRIPTS)/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_SCRIPTS)/cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# The hold margin is the 6 ps by which flat timing across both levels reads hold in the block worse
+# than alone, and 9 ps for the change from estimated to extracted wires.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# global route: what setup repair leaves goes to threshold swaps
+export POST_GLOBAL_ROUTE_TCL = $(BANK_SCRIPTS)/global_route.tcl
+
+# detailed route: hold checked again on extracted wires, to the margin that flat timing needs
+export ROUTED_HOLD_MARGIN = 6

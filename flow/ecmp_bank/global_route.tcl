@@ -1,0 +1,2 @@
+source flow/ecmp_bank/repair.tcl
+swap_to_slvt
