@@ -259,6 +259,7 @@ module dory_ecmp_tb;
 
   bit core_in_reset = 1;
   longint core_reset_fall = -1;
+  localparam int power_up_cycles = 2;
   longint core_release = 0;
   longint tick_origin = 0;
   logic [3:0] held_valid;
@@ -323,13 +324,15 @@ module dory_ecmp_tb;
       end
     endcase
 
-    if ($isunknown(req_ready) || $isunknown(res_valid))
+    // rst_n is low from time 0, so it has no falling edge: the outputs hold their power-up state
+    // until the second rising edge has passed the reset through its synchronizer
+    if (cycle > power_up_cycles && ($isunknown(req_ready) || $isunknown(res_valid)))
       fail("req_ready or res_valid unknown");
 
-    if (res_valid !== 4'b0 && !$isunknown(res_valid) && pending.size() > 0 && pending[0].shown < 0)
+    if (cycle > power_up_cycles && res_valid !== 4'b0 && !$isunknown(res_valid) && pending.size() > 0 && pending[0].shown < 0)
       pending[0].shown = cycle;
 
-    if (res_valid !== 4'b0 && !$isunknown(res_valid)) begin
+    if (cycle > power_up_cycles && res_valid !== 4'b0 && !$isunknown(res_valid)) begin
       if (held && (res_valid !== held_valid || res_next_hop !== held_next_hop || res_moved !== held_moved
                    || res_new_flow !== held_new_flow))
         fail("result beat changed while res_ready was low");
@@ -802,7 +805,7 @@ module dory_ecmp_tb;
     rst_n = 0;
     hresetn = 0;
     core_in_reset = 1;
-    core_reset_fall = 0;
+    core_reset_fall = power_up_cycles;
     repeat (CORE_RESET_CYCLES) @(negedge clk);
     fork
       core_reset_release();
