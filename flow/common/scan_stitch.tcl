@@ -74,8 +74,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       continue
     }
     if {$through eq ""} {
+      # no port buffer was left on this output, so the chain gets one at the pin
+      set tie_net $net
       $output disconnect
-      $output connect $link
+      set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+      set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+      [$buffer findITerm A] connect $link
+      [$buffer findITerm Y] connect $port_net
+      $output connect $port_net
+      set box [[lindex [$output getBPins] 0] getBBox]
+      $buffer setLocation [$box xMin] [expr {[$box yMin] - round(2.0 * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      if {$driver ne "" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tie_net
+      }
+      break
     } else {
       $through disconnect
       $through connect $link
