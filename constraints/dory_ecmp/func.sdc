@@ -64,6 +64,10 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[39]}]
 # register of each chain to a pin that nothing reads, over up to 450 um from the south row.
 set_false_path -to [get_ports {scan_out[*]}]
 
+# The scan inputs reach only the scan-data pins of each chain's first register, which mission mode never
+# selects with scan_en held low. The path to the south row's chains crosses the die.
+set_false_path -from [get_ports {scan_in[*]}]
+
 source constraints/dory_ecmp/resets.sdc
 source constraints/dory_ecmp/crossings.sdc
 source constraints/dory_ecmp/derates.sdc

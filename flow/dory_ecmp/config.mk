@@ -8,6 +8,12 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB_SLOW)
 export SDC_FILE = constraints/dory_ecmp/func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# corners: repair at the slow one, hold at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
 
 # outline
 # The width holds four partitions, three 12 um channels and 7 um at each side. The height holds the
@@ -36,8 +42,21 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/dory_ecmp/regions.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/dory_ecmp/crossings.tcl
+export POST_GLOBAL_PLACE_TCL = flow/dory_ecmp/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = flow/dory_ecmp/repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/dory_ecmp/legalized.tcl
+
+# wire estimates, with clock wires on M5
+export LAYER_PARASITICS_FILE = flow/dory_ecmp/wire_rc.tcl
+
+# clock tree: the register tree by the tree builder, the partitions on a trunk of their own, port
+# budgets read again once both exist
+export PRE_CTS_TCL = flow/dory_ecmp/partition_clocks.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/dory_ecmp/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

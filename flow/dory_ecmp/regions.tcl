@@ -57,3 +57,10 @@ foreach inst [$block getInsts] {
 }
 guide reorder [list [expr {$middle - 120}] [expr {$strip_bottom + 5.4}] [expr {$middle + 120}] [expr {$strip_bottom + 16.2}]] \
   [list "u_reorder.g_fifo\["]
+
+# table-write arbiter
+# Its write data goes to all eight bank stages. Left to itself the placer put it at the west end of the
+# middle channel, where its data nets ran the length of the channel. It is held in the middle of the
+# strip, equally near all eight stages.
+guide arbiter [list [expr {$middle - 40}] [expr {$strip_bottom + 16.2}] [expr {$middle + 40}] [expr {$strip_bottom + 24.3}]] \
+  [list "u_table_arbiter."]

@@ -4,14 +4,16 @@ TOP_FLOW := $(TOP_BUILD)/flow
 TOP_RESULTS := $(call flow_results,dory_ecmp,$(TOP_FLOW))
 TOP_THREADS := 4
 
-.PHONY: top top-synth top-floorplan top-place top-paths top-early top-image top-clean
+.PHONY: top top-synth top-floorplan top-place top-check top-check-bad top-paths top-early top-image top-clean
 
-top: top-place top-image
+top: top-place top-check top-image
 
 # partition abstract: the placed LEF and one Liberty file a corner
 TOP_BANK_VIEWS ?= $(BANK_VIEWS)
 export BANK_LEF := $(TOP_BANK_VIEWS)/ecmp_bank.lef
 export BANK_LIB_SLOW := $(TOP_BANK_VIEWS)/ecmp_bank_slow.lib
+export BANK_LIB_FAST := $(TOP_BANK_VIEWS)/ecmp_bank_fast.lib
+export BANK_VIEWS_DIR := $(abspath $(TOP_BANK_VIEWS))
 
 # sources, the package first; the partition is a black box bound to its Liberty
 TOP_RTL := rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
@@ -19,7 +21,8 @@ TOP_RTL := rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync
 TOP_SDC := constraints/dory_ecmp/func.sdc
 TOP_SDC_PARTS := $(filter-out $(TOP_SDC) constraints/dory_ecmp/shift.sdc,$(wildcard constraints/dory_ecmp/*.sdc))
 
-$(TOP_SYNTH)/dory_ecmp.v $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/%.def doc/images/dory_ecmp_placed.png top-paths: THREADS := $(TOP_THREADS)
+$(TOP_SYNTH)/dory_ecmp.v $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_route.odb \
+  $(TOP_BUILD)/%.def doc/images/dory_ecmp_placed.png top-paths top-check top-report: THREADS := $(TOP_THREADS)
 
 # synthesis
 top-synth: $(TOP_SYNTH)/dory_ecmp.v
@@ -31,7 +34,7 @@ $(TOP_SYNTH)/dory_ecmp.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) $(BANK_LIB_SLOW
 
 # floorplan and placement
 TOP_LAYOUT_SCRIPTS := $(addprefix flow/dory_ecmp/,pins.tcl partitions.tcl tapcell.tcl power.tcl regions.tcl \
-  crossings.tcl repair.tcl legalized.tcl config.mk pin_order.txt) flow/common/scan_swap.tcl flow/common/asap7.mk
+  crossings.tcl scan_stitch.tcl repair.tcl legalized.tcl wire_rc.tcl config.mk pin_order.txt) flow/common/scan_swap.tcl flow/common/asap7.mk
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.def
 top-place: $(TOP_BUILD)/3_place.def
@@ -39,12 +42,68 @@ top-place: $(TOP_BUILD)/3_place.def
 # A new netlist or script starts the flow from its first stage.
 $(TOP_RESULTS)/3_place.odb: $(TOP_SYNTH)/dory_ecmp.v $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_LAYOUT_SCRIPTS) $(BANK_LEF)
 	rm -rf $(TOP_FLOW)
-	$(call place_and_route,dory_ecmp,flow/dory_ecmp/config.mk,$(TOP_FLOW),$<,$(TOP_SDC),DONT_USE_CELLS='$(FLOW_DONT_USE)' place)
+	$(call top_flow,place)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/3_place.odb
 
+# clock tree, global route and detailed route
+.PHONY: top-cts top-grt top-route
+top-cts: $(TOP_BUILD)/4_cts.def
+top-grt: $(TOP_BUILD)/5_1_grt.def
+top-route: $(TOP_BUILD)/5_route.def
+
+# Nearly every register of the top is behind a clock gate. Gates of the smallest size gave their
+# branches 100 ps and more over the rest of the tree, so the top lets layout size them.
+TOP_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
+top_flow = $(call place_and_route,dory_ecmp,flow/dory_ecmp/config.mk,$(TOP_FLOW),$(TOP_SYNTH)/dory_ecmp.v,$(TOP_SDC), \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' $(1))
+
+# The flow's own make does not see the hooks, so a stage's results are cleared before it is run again.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dory_ecmp/partition_clocks.tcl flow/dory_ecmp/cts.tcl
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_*
+	$(call top_flow,cts)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	rm -f $(TOP_RESULTS)/5_*
+	$(call top_flow,grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_route.*
+	$(call top_flow,route)
+
 $(TOP_BUILD)/%.def: $(TOP_RESULTS)/%.odb
 	$(call write_def,$<,$@)
+
+# own check of partitions, pins, layers, supplies and scan, on the placed top or a later stage
+TOP_CHECK_STAGE ?= 3_place
+top-check: $(TOP_RESULTS)/$(TOP_CHECK_STAGE).odb
+	env LAYOUT_DB=$< FLOW_CONFIG=flow/dory_ecmp/config.mk \
+	  $(call layout_script,scripts/check_floorplan_top.tcl,$(TOP_BUILD)/check_floorplan_top.log)
+	@tail -3 $(TOP_BUILD)/check_floorplan_top.log
+
+# the check must fail on a layout that breaks its rules
+TOP_BAD_CASE := tests/cases/check_floorplan_top_bad
+top-check-bad:
+	mkdir -p $(TOP_BUILD)
+	env LAYOUT_DEF=$(TOP_BAD_CASE)/layout.def FLOW_CONFIG=$(TOP_BAD_CASE)/config.mk \
+	  LAYOUT_LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(TOP_BAD_CASE)/ecmp_bank.lef' \
+	  $(LAYOUT_SHELL) scripts/check_floorplan_top.tcl > $(TOP_BUILD)/check_floorplan_top_bad.log 2>&1; \
+	  test $$? -ne 0 && grep -q "CHECK FAILED" $(TOP_BUILD)/check_floorplan_top_bad.log
+	@grep -c ^FAIL $(TOP_BUILD)/check_floorplan_top_bad.log
+
+# slack and cells of a stage at both corners, and its clock latencies: the top's flops, the partition
+# clock pins and the flat figures with the partitions' own insertion added
+.PHONY: top-report
+TOP_REPORT_STAGE ?= 4_cts
+top_parasitics_4_cts := placement
+top_parasitics_5_1_grt := global_routing
+top_parasitics_5_route := global_routing
+top-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb
+	env LAYOUT_DB=$< LAYOUT_SDC=$(TOP_SDC) PLATFORM_DIR=$(ASAP7) LAYOUT_WIRE_RC=flow/dory_ecmp/wire_rc.tcl \
+	  LAYOUT_SLOW_LIBS='$(slow_libs) $(BANK_LIB_SLOW)' LAYOUT_FAST_LIBS='$(fast_libs) $(BANK_LIB_FAST)' \
+	  LAYOUT_PARASITICS=$(top_parasitics_$(TOP_REPORT_STAGE)) LAYOUT_REPORT=$(TOP_BUILD)/report_$(TOP_REPORT_STAGE).txt \
+	  $(call layout_script,flow/dory_ecmp/stage_report.tcl,$(TOP_BUILD)/report_$(TOP_REPORT_STAGE).log)
+	@cat $(TOP_BUILD)/report_$(TOP_REPORT_STAGE).txt
 
 # sign-off of constraints and taps on the placed layout
 top-early: $(TOP_BUILD)/3_place.def
