@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner with 5% derates and the clock
+uncertainty; placement rows use ideal clocks and placement parasitics, later rows the propagated tree.
+Hold is the worst of the slow and fast corners. Area is the standard-cell area without fill, unless
+the die is given. The records named in the last column give the paths, causes and fixes.
+
+========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
+Run                        Commit    Stage        WNS (ps)   TNS (ps)   Hold (ps)      Overflow         DRC       Area                    Record
+========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
+partition trial            accb254   placed       -5.2       -5.2       +3.6 (ideal)   not run          not run   25,538 cells placed     ecmp_bank_trial
+partition routed           6833ea1   GDS          +14.6      0          +12.3          0 over tracks    0         3,438 um2               ecmp_bank_route
+partition sign-off         6833ea1   sign-off     +13.1      0          +12.5          0 over tracks    0         3,438 um2               ecmp_bank_signoff
+partition grid and ports   08bbdc2   GDS          +2.6       0          +10.7          0 over tracks    0         3,447 um2               ecmp_bank_signoff
+top trial, run 10          b17a420   placed       -131.0     -18,500    +19.8 (ideal)  not run          not run   57,214 cells synth      dory_ecmp_trial
+top timing, run r7         7074367   placed       0 (+15.5)  0          +19.8 (ideal)  not run          not run   57,731 cells synth      dory_ecmp_trial
+top clock tree, run 8      af66797   clock tree   -45.5      -103       +5.2           not run          not run   hold buffers 4.2%       dory_ecmp_cts
+top global route, run 8    af66797   global route -641.4     -64,964    -176.0         9,764 tracks     not run   hold buffers 5.9%       dory_ecmp_cts
+========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
+
+The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
+scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).

@@ -1,0 +1,54 @@
+Partition sign-off
+==================
+
+The first whole sign-off run of ``ecmp_bank`` was made on the routed partition of commit 6833ea1
+(``signoff run signoff/ecmp_bank.toml``). It ended in SIGNOFF FAIL with 23 checks passed and five
+failed: mutants, gatesim, ir, electrical and record. Timing passed in both modes at both corners
+(setup +13.1 ps, hold +12.5 ps), as did DRC, LVS, equivalence, the RTL comparison, coverage, crossings
+and routing.
+
+Failures and fixes
+------------------
+
+The failing lines::
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[2], scan_out[3]
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 0.74671 % (at most 0.7), 5.23 mV at sram_clock_buffer13471 (12.474, 101.79)
+   FAIL  gatesim      0 of 20 items passed
+         fail synth/test=workload,seed=1: fails from seed2, ones: ERROR cycle 1: result beat 0100 with no request outstanding
+   FAIL  mutants      1 of 2 items passed
+         fail all: 53.333 % (at least 85), 16 of 30 caught
+
+The scan stitching left two scan outputs on the net of the last flop with no port buffer, because the
+flow had buffered only some of the tied outputs. Stitching now puts a buffer at every scan output pin
+that has none.
+
+The static drop on VDD was 0.747% against the partition's share of 0.7%, worst beside an SRAM clock
+buffer between the west flowlet stack and the decide logic. The M5 straps were every 4.32 um, so the
+cell rails carried current over 2.16 um to each side. With M5 straps every 2.16 um the drop is 0.475%,
+and the routed setup slack went from +14.6 to +2.6 ps.
+
+Gate-level runs from a random start failed in the first cycle: the testbench judged ``res_valid``
+before the power-up reset had reached the result register. ``rst_n`` is low from time zero and has no
+falling edge, so the synchronizer clears at the first rising edge and the result register at the
+second. The testbench now judges the outputs from the third cycle.
+
+Sixteen of thirty mutants were caught in the draw over all modules. The survivors sit in the
+down-list copy (entries 5, 7, 10, 14 and 27, and the entry write decode), in the victim choice with a
+forwarded way, in the expiry of one way, and in the bank time's bit 11, which no short run reaches.
+They are answered by new directed tests.
+
+========================= ============ ============
+Figure                    Before       After
+========================= ============ ============
+Static drop, VDD          0.747 %      0.475 %
+Scan outputs unbuffered   2            0
+Setup slack (routed)      +13.1 ps     +2.6 ps
+Hold slack (routed)       +12.5 ps     +10.7 ps
+========================= ============ ============
+
+The record check failed because ``runs/signoff.csv`` does not exist yet; a run with ``--record`` is
+made once the partition passes. The after column comes from ``--only power,ir,slack,routing,electrical``
+on commit 08bbdc2; the other checks were not repeated.
