@@ -2,7 +2,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all bank top bench early signoff clean
+.PHONY: all bank top bench early signoff clean check check-function check-flow help
 
 all: top
 
@@ -12,3 +12,27 @@ include flow/dory_ecmp/top.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# continuous integration, the test command of the README
+CHECK_OUT := $(BUILD)/check
+
+check: check-function check-flow
+
+# lock, design, testbench and mutants at both levels
+check-function:
+	signoff run signoff/ecmp_bank.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/ecmp_bank
+	signoff run signoff/dory_ecmp.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/dory_ecmp
+
+# both levels' flow as far as it goes, the routed partition's wires and slack, early sign-off and floorplan checks;
+# the top places on the partition's views, so the levels run one after the other
+check-flow:
+	$(MAKE) bank-final bank-views bank-check bank-check-bad bank-early
+	signoff run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
+	$(MAKE) top-place top-check top-check-bad top-early
+
+help:
+	@echo "check          continuous integration: function checks, flow, early sign-off, floorplan checks"
+	@echo "bank           partition from RTL to GDS, views and pictures"
+	@echo "top            top level to placement on the partition views"
+	@echo "early          early sign-off of both levels' constraints"
+	@echo "clean          remove every built file"
