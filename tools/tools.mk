@@ -49,7 +49,23 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # equivalence
 # $(call prove_equal,FOLDER,JOB) runs in the real folder, with its inputs one folder below
-prove_equal = cd $(realpath $(1)) && $(EQCHECK) --config $(2)
+prove_equal = cd -P $(1) && $(EQCHECK) --config $(2)
+
+# A proof gives the same verdict at any thread count, so it takes four and leaves room for a flow beside it.
+EQ_THREADS := 4
+EQ_BUDGET_S := 1800
+
+# a layout's netlist against the RTL, with the scan enables held low and the scan outputs left out
+# $(call prove_layout,TOP,FOLDER,LAYOUT,SOURCES,SYNTH_FOLDER,LIBERTY,CLOCKS,BLACK_BOXES,SCAN_ENABLES,SCAN_OUTPUTS)
+# LAYOUT is a stage's database (the flow's netlist beside it is taken when it is current) or a netlist.
+# FOLDER/verdict holds equal, different, undecided or failed, and only equal passes.
+prove_layout = mkdir -p $(2) && \
+  env EQ_TOP='$(strip $(1))' EQ_FOLDER='$(strip $(2))' EQ_LAYOUT='$(strip $(3))' EQ_SOURCES='$(strip $(4))' \
+      EQ_STAGES='$(strip $(5))/stages' EQ_LIBS='$(strip $(6))' EQ_CLOCKS='$(strip $(7))' \
+      EQ_BLACK_BOXES='$(strip $(8))' EQ_SCAN_ENABLES='$(strip $(9))' EQ_SCAN_OUTPUTS='$(strip $(10))' \
+      EQ_THREADS=$(EQ_THREADS) EQ_BUDGET=$(EQ_BUDGET_S) EQ_GATESYN='$(GATESYN)' EQ_EQCHECK='$(EQCHECK)' \
+      EQ_LAYOUT_SHELL='$(LAYPNR) -no_init -no_splash -threads $(EQ_THREADS) -exit' \
+  tools/equivalence.sh
 
 # settings of the layout program that the flow's variables lack, for a level's flow command line
 # $(call cts_skew_bound,PS): the tree builder spends skew on timing unless a bound is given
