@@ -26,9 +26,10 @@ check-function:
 # both levels' flow as far as it goes, the routed partition's wires and slack, early sign-off and floorplan checks;
 # the top places on the partition's views, so the levels run one after the other
 check-flow:
-	$(MAKE) bank-final bank-views bank-check bank-check-bad bank-early
+	$(MAKE) bank-final bank-eq bank-views bank-check bank-check-bad bank-early
 	signoff run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
-	$(MAKE) top-place top-check top-check-bad top-early
+	$(MAKE) top-place
+	$(MAKE) top-eq top-check top-check-bad top-early
 
 help:
 	@echo "check          continuous integration: function checks, flow, early sign-off, floorplan checks"

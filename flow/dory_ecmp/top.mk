@@ -130,3 +130,11 @@ top-paths: $(TOP_BUILD)/3_place.def
 	  LAYOUT_LIBS='$(slow_libs) $(BANK_LIB_SLOW)' LAYOUT_REPORT=$(TOP_BUILD)/place_timing \
 	  $(call layout_script,flow/dory_ecmp/paths.tcl,$(TOP_BUILD)/place_timing.log)
 	@grep -E "^(tns|wns|worst)" $(TOP_BUILD)/place_timing.log
+
+# equivalence of the latest placed or routed netlist with the RTL, the partition a black box proved on its own
+.PHONY: top-eq
+TOP_EQ ?= $(BUILD)/eq/top
+TOP_EQ_STAGE ?= $(or $(lastword $(basename $(notdir $(wildcard \
+  $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb))))),3_place)
+top-eq: $(TOP_RESULTS)/$(TOP_EQ_STAGE).odb $(TOP_SYNTH)/dory_ecmp.v
+	$(call prove_layout,dory_ecmp,$(TOP_EQ),$<,$(TOP_RTL),$(TOP_SYNTH),$(slow_libs),clk hclk,ecmp_bank,scan_en,scan_out)

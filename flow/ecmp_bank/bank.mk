@@ -172,3 +172,11 @@ bank-timing: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb
 	env LAYOUT_DB=$< $(call layout_script,flow/ecmp_bank/cell_counts.tcl,$(BANK_BUILD)/timing/$(BANK_VIEW_STAGE)_cells.log)
 	@grep -H "^worst slack\|^tns" $(BANK_BUILD)/timing/$(BANK_VIEW_STAGE)_*.log
 	@tail -1 $(BANK_BUILD)/timing/$(BANK_VIEW_STAGE)_cells.log
+
+# equivalence of the final routed netlist with the RTL
+.PHONY: bank-eq
+BANK_EQ ?= $(BUILD)/eq/bank
+BANK_EQ_LAYOUT ?= $(BANK_RESULTS)/6_final.odb
+bank-eq: $(BANK_EQ_LAYOUT) $(BANK_SYNTH)/ecmp_bank.v
+	$(call prove_layout,ecmp_bank,$(BANK_EQ),$(BANK_EQ_LAYOUT),$(BANK_RTL),$(BANK_SYNTH),$(slow_libs) $(sram_libs), \
+	  clk,,scan_en,scan_out)
