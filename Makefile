@@ -23,7 +23,8 @@ check-function:
 	signoff run signoff/ecmp_bank.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/ecmp_bank
 	signoff run signoff/dory_ecmp.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/dory_ecmp
 
-# both levels' flow as far as it goes, the routed partition's wires and slack, early sign-off and floorplan checks;
+# both levels' flow as far as it goes, equivalence of each level's last netlist, the routed partition's wires and
+# slack, early sign-off and floorplan checks;
 # the top places on the partition's views, so the levels run one after the other
 check-flow:
 	$(MAKE) bank-final bank-eq bank-views bank-check bank-check-bad bank-early
