@@ -73,7 +73,9 @@
       "+test=resets_core +seed=7",
       "+test=resets_fabric +seed=8",
       "+test=resets_both +seed=9",
-      "+test=ahb_regs +seed=10"
+      "+test=ahb_regs +seed=10",
+      "+test=down_copies +seed=11",
+      "+test=victims +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1686,6 +1686,328 @@ module dory_ecmp_tb;
     check_core_status();
   endtask
 
+  // keys with chosen hash fields: both CRCs are affine in the key, so a random key is corrected
+  // by a mix of 36 independent key bits that steer the bank, set and bucket and the signature
+  logic [35:0] field_rows[36];
+  logic [127:0] field_masks[36];
+  int field_leads[36];
+  int field_rank = 0;
+
+  function automatic logic [35:0] fields_of(logic [127:0] key);
+    logic [31:0] ieee;
+    logic [31:0] castagnoli;
+    ieee = crc32(key, POLY_IEEE);
+    castagnoli = crc32(key, POLY_CASTAGNOLI);
+    return {castagnoli[19:0], ieee[15:0]};
+  endfunction
+
+  function automatic int lead_of(logic [35:0] row);
+    for (int i = 35; i >= 0; i--)
+      if (row[i])
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void build_field_basis();
+    logic [35:0] zero;
+    zero = fields_of('0);
+    for (int i = 0; i < 128 && field_rank < 36; i++) begin
+      logic [127:0] unit;
+      logic [35:0] row;
+      logic [127:0] mask;
+      unit = '0;
+      unit[i] = 1;
+      row = fields_of(unit) ^ zero;
+      mask = unit;
+      for (int k = 0; k < field_rank; k++)
+        if (row[field_leads[k]]) begin
+          row ^= field_rows[k];
+          mask ^= field_masks[k];
+        end
+      if (row != 0) begin
+        field_rows[field_rank] = row;
+        field_masks[field_rank] = mask;
+        field_leads[field_rank] = lead_of(row);
+        field_rank++;
+      end
+    end
+  endfunction
+
+  function automatic logic [127:0] steer(logic [127:0] key, logic [35:0] change);
+    for (int k = 0; k < field_rank; k++)
+      if (change[field_leads[k]]) begin
+        change ^= field_rows[k];
+        key ^= field_masks[k];
+      end
+    if (change != 0) begin
+      errors++;
+      $display("ERROR bench: hash fields out of reach, %09h left", change);
+    end
+    return key;
+  endfunction
+
+  function automatic flow_t flow_in(int bank, int set, logic [5:0] bucket, logic [6:0] group);
+    flow_t f;
+    logic [35:0] now;
+    f.key = rand_key();
+    now = fields_of(f.key);
+    f.key = steer(f.key, {20'd0, now[15:0] ^ {bucket, 7'(set), 3'(bank)}});
+    f.group = group;
+    set_load[bank][set]++;
+    return f;
+  endfunction
+
+  // the same bank, set and signature through another bucket word, so the bank takes it as the
+  // same flow
+  function automatic flow_t alias_of(flow_t f, logic [2:0] word);
+    flow_t a;
+    logic [35:0] now;
+    now = fields_of(f.key);
+    a = f;
+    a.key = steer(f.key, {20'd0, now[15:13] ^ word, 13'd0});
+    return a;
+  endfunction
+
+  function automatic int tick_now();
+    return int'((cycle - tick_origin) / TICK_CYCLES);
+  endfunction
+
+  // the down list filled, each entry holding a next hop that pinned flows in every way use
+  task automatic test_down_copies();
+    localparam logic [6:0] DEAD = 7'd70;
+    localparam logic [6:0] LATE = 7'd90;
+    logic [6:0] groups[4];
+    logic [15:0] hops[32];
+    flow_t pinned[$];
+    flow_t pairs[$];
+    flow_t late[$];
+    logic [15:0] removed;
+    logic [31:0] data;
+
+    // four groups of sixteen next hops, of which the lower eight go down
+    for (int g = 0; g < 4; g++) begin
+      logic [15:0] base;
+      groups[g] = 7'(64 + g);
+      base = 16'h2178 + 16'(g * 16'h0100);
+      load_group(groups[g], base, 16);
+      for (int k = 0; k < 8; k++)
+        hops[8 * g + k] = base + 16'(k);
+    end
+    for (int w = 0; w < 8; w++)
+      write_word({DEAD, 3'(w)}, uniform_word(hops[w]));
+
+    // two flows per listed next hop in every bank, eight to a set
+    for (int b = 0; b < 8; b++)
+      for (int n = 0; n < 64; n++) begin
+        int h;
+        int k;
+        h = n % 32;
+        k = h % 8;
+        pinned.push_back(flow_in(b, 20 + n / 8, n < 32 ? {3'd0, 3'(k)} : {3'(k), 3'd0}, groups[h / 8]));
+      end
+    touch_all(pinned);
+    drain();
+
+    // one event per entry, then one more with the list full
+    for (int i = 0; i < 32; i++)
+      down_event(hops[i]);
+    down_event(16'h2F00);
+    // the pass starts only once the copy writes are granted, four edges apart
+    core_cycles(4 * DOWN_ENTRIES + 40);
+
+    // new flows while the pass is still far from these groups: down buckets take the next live
+    // one in ring order
+    begin
+      flow_t early[$];
+      for (int n = 0; n < 256; n++)
+        early.push_back(new_flow(groups[below(4)]));
+      touch_all(early);
+      drain();
+    end
+    wait_pass_done();
+    check_down_list();
+    check_core_status();
+    write_reg(CORE_STATUS, 32'h5);
+    model.clear_core_status(3'b101);
+
+    // every pinned flow moves, then keeps its new next hop
+    touch_all(pinned);
+    drain();
+    touch_all(pinned);
+    drain();
+
+    // another live next hop in every bucket, so that a flow kept with the full list differs
+    // from its bucket, also when it is forwarded one and two slots back
+    for (int g = 0; g < 4; g++)
+      for (int w = 0; w < 8; w++)
+        write_word({groups[g], 3'(w)}, uniform_word(hops[8 * g] + 16'd9));
+    touch_all(pinned);
+    for (int b = 0; b < 8; b++) begin
+      offer(beat_of(pinned[64 * b], pinned[64 * b], pinned[64 * b + 9], pinned[64 * b + 9], 4'b1111));
+      offer(beat_of(pinned[64 * b + 1], pinned[64 * b + 10], pinned[64 * b + 1], pinned[64 * b + 10], 4'b1111));
+    end
+    drain();
+
+    // a flow written with a down next hop in a dead word, then hit through another word at
+    // distances 1, 2 and 3
+    for (int d = 1; d <= 3; d++) begin
+      flow_t first;
+      flow_t second;
+      flow_t between[2];
+      first = flow_in(0, 30 + d, {3'd0, 3'(below(8))}, DEAD);
+      second = alias_of(first, 3'(d));
+      for (int i = 0; i < 2; i++)
+        between[i] = flow_in(0, 40 + 2 * d + i, 6'(below(64)), groups[0]);
+      case (d)
+        1: offer(beat_of(first, second, first, first, 4'b0011));
+        2: offer(beat_of(first, between[0], second, first, 4'b0111));
+        default: offer(beat_of(first, between[0], between[1], second, 4'b1111));
+      endcase
+      pairs.push_back(first);
+      pairs.push_back(second);
+    end
+    drain();
+    touch_all(pairs);
+    drain();
+
+    // a removed entry keeps its old next hop in the copies
+    removed = model.list[10].next_hop;
+    read_entry_of(removed, data);
+    write_reg(DOWN_REMOVE, {16'd0, removed});
+    model.remove_down(removed, cycle);
+    wait_pass_done();
+    check_core_status();
+    check_down_list();
+    begin
+      logic [127:0] value;
+      for (int j = 0; j < 8; j++)
+        value[16*j +: 16] = j == 5 ? removed : 16'h5A00 + 16'(j);
+      write_word({LATE, 3'd2}, value);
+    end
+    core_cycles(24);
+    for (int i = 0; i < 12; i++)
+      late.push_back(flow_in(i % 8, 60 + i, {3'd2, 3'd5}, LATE));
+    touch_all(late);
+    drain();
+    for (int w = 0; w < 8; w++)
+      check_word({groups[1], 3'(w)});
+  endtask
+
+  // victim choice and expiry in full sets of bank 0, with the ages a tick apart
+  task automatic test_victims();
+    localparam logic [6:0] GROUP = 7'd40;
+    localparam logic [6:0] LOW_GROUP = 7'd8;
+    localparam logic [6:0] SHORT = 7'd41;
+    localparam logic [6:0] LONG = 7'd42;
+    localparam int SETS_USED = 20;
+    flow_t ways[SETS_USED][8];
+    flow_t newcomer[SETS_USED];
+    flow_t all[$];
+    flow_t low[$];
+    flow_t spare[2];
+    flow_t aging[$];
+    int fill_tick;
+
+    load_group(GROUP, 16'h3180, 5);
+    load_group(LOW_GROUP, 16'h3380, 3);
+    set_gap(GROUP, 16'd3);
+    load_uniform_group(SHORT, 16'h3401, 16'h3401);
+    load_uniform_group(LONG, 16'h3601, 16'h3601);
+    set_gap(SHORT, 16'd2);
+    set_gap(LONG, 16'h8002);
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 4; i++) begin
+        aging.push_back(flow_in(b, 90 + i, 6'(below(64)), SHORT));
+        aging.push_back(flow_in(b, 94 + i, 6'(below(64)), LONG));
+      end
+    for (int i = 0; i < SETS_USED; i++) begin
+      for (int w = 0; w < 8; w++)
+        ways[i][w] = flow_in(0, 50 + i, 6'(below(64)), GROUP);
+      newcomer[i] = flow_in(0, 50 + i, 6'(below(64)), GROUP);
+    end
+    for (int i = 0; i < 2; i++)
+      spare[i] = flow_in(0, 70 + i, 6'(below(64)), GROUP);
+    for (int i = 0; i < 8; i++)
+      low.push_back(flow_in(i % 2 == 0 ? 0 : i, 80 + i, 6'(below(64)), LOW_GROUP));
+
+    // the expiry bound must not be negative
+    while (tick_now() < 5)
+      @(negedge clk);
+
+    // tick A: every set filled in way order
+    wait_mid_tick();
+    fill_tick = tick_now();
+    touch_all(aging);
+    for (int i = 0; i < SETS_USED; i++)
+      for (int w = 0; w < 8; w++)
+        offer_one(ways[i][w]);
+    drain();
+
+    // new next hops, so that a kept flow and a moved one differ
+    for (int w = 0; w < 8; w++)
+      write_word({GROUP, 3'(w)}, {8{16'h3280 + 16'(w)}});
+    load_uniform_group(SHORT, 16'h3501, 16'h3501);
+    load_uniform_group(LONG, 16'h3701, 16'h3701);
+
+    // a middle age: in set 12 + k, way k - 2 is the second oldest
+    wait_mid_tick();
+    if (tick_now() - fill_tick > 2)
+      fail("bench: the victim cases started more than two ticks after the fill");
+    for (int k = 0; k < 8; k++)
+      offer_one(ways[12 + k][(k + 6) % 8]);
+    drain();
+
+    // tick B: each set gets its victim
+    wait_mid_tick();
+    for (int i = 0; i < 8; i++) begin
+      for (int w = 0; w < 8; w++)
+        if (w != i)
+          offer_one(ways[i][w]);
+      offer_one(newcomer[i]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int w = 0; w < 8; w++)
+        if (w != k && w != (k + 6) % 8)
+          offer_one(ways[12 + k][w]);
+      offer_one(newcomer[12 + k]);
+    end
+    // the way just written is the youngest, one slot and two slots back
+    offer(beat_of(ways[8][3], newcomer[8], spare[0], spare[0], 4'b0011));
+    offer(beat_of(ways[9][3], spare[0], newcomer[9], spare[0], 4'b0111));
+    // all ways of the same age, the lowest just written
+    for (int w = 1; w < 8; w++) begin
+      offer_one(ways[10][w]);
+      offer_one(ways[11][w]);
+    end
+    offer(beat_of(ways[10][0], newcomer[10], spare[1], spare[1], 4'b0011));
+    offer(beat_of(ways[11][0], spare[1], newcomer[11], spare[1], 4'b0111));
+    idle(12);
+    for (int i = 0; i < SETS_USED; i++) begin
+      for (int w = 0; w < 8; w++)
+        all.push_back(ways[i][w]);
+      all.push_back(newcomer[i]);
+    end
+    touch_all(all);
+    drain();
+
+    // table writes to one SRAM right after lookups that used another
+    write_word({LOW_GROUP, 3'd0}, {8{16'h3390}});
+    for (int w = 0; w < 8; w++)
+      check_word({GROUP, 3'(w)});
+    touch_all(low);
+    drain();
+    write_word({GROUP, 3'd1}, {8{16'h3290}});
+    for (int w = 0; w < 8; w++)
+      check_word({LOW_GROUP, 3'(w)});
+
+    // four ticks on, every flow but those of the long gap has outlived its gap
+    core_cycles(4 * TICK_CYCLES);
+    wait_mid_tick();
+    touch_all(all);
+    touch_all(aging);
+    drain();
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -1695,6 +2017,7 @@ module dory_ecmp_tb;
     rng_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
     model = new();
     build_corrections();
+    build_field_basis();
     start();
     case (test_name)
       "workload": test_workload();
@@ -1716,6 +2039,8 @@ module dory_ecmp_tb;
         test_random_reset();
       end
       "ahb_regs": test_ahb_regs();
+      "down_copies": test_down_copies();
+      "victims": test_victims();
       default: fail({"unknown test ", test_name});
     endcase
     drain();
