@@ -15,6 +15,7 @@ partition sign-off         6833ea1   sign-off     +13.1      0          +12.5   
 partition grid and ports   08bbdc2   GDS          +2.6       0          +10.7          0 over tracks    0         3,447 um2               ecmp_bank_signoff
 top trial, run 10          b17a420   placed       -131.0     -18,500    +19.8 (ideal)  not run          not run   57,214 cells synth      dory_ecmp_trial
 top timing, run r7         7074367   placed       0 (+15.5)  0          +19.8 (ideal)  not run          not run   57,731 cells synth      dory_ecmp_trial
+top placed, check run      41ef41d   placed       0 (+18.1)  0          not read       not run          not run   66,625 cells placed     dory_ecmp_trial
 top clock tree, run 8      af66797   clock tree   -45.5      -103       +5.2           not run          not run   hold buffers 4.2%       dory_ecmp_cts
 top global route, run 8    af66797   global route -641.4     -64,964    -176.0         9,764 tracks     not run   hold buffers 5.9%       dory_ecmp_cts
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
