@@ -25,7 +25,7 @@ flow_results = $(abspath $(2))/results/$(PLATFORM)/$(1)/base
 place_and_route = mkdir -p $(call flow_results,$(1),$(3)) && \
   cp -p $(4) $(call flow_results,$(1),$(3))/1_2_yosys.v && \
   cp -p $(5) $(call flow_results,$(1),$(3))/1_2_yosys.sdc && \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
     WORK_HOME=$(abspath $(3)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(4)) \
     -o $(call flow_results,$(1),$(3))/1_2_yosys.v \
