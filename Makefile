@@ -27,10 +27,10 @@ check-function:
 # slack, early sign-off and floorplan checks;
 # the top places on the partition's views, so the levels run one after the other
 check-flow:
-	$(MAKE) bank-final bank-eq bank-views bank-check bank-check-bad bank-early
+	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early
 	signoff run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
-	$(MAKE) top-place
-	$(MAKE) top-eq top-check top-check-bad top-early
+	$(MAKE) -j1 top-place
+	$(MAKE) -j1 top-eq top-check top-check-bad top-early
 
 help:
 	@echo "check          continuous integration: function checks, flow, early sign-off, floorplan checks"
