@@ -15,20 +15,22 @@ clean:
 
 # continuous integration, the test command of the README
 CHECK_OUT := $(BUILD)/check
+# The sign-off command runs make of its own to build the testbench, which must not join this make's jobs.
+SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 
 check: check-function check-flow
 
 # lock, design, testbench and mutants at both levels
 check-function:
-	signoff run signoff/ecmp_bank.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/ecmp_bank
-	signoff run signoff/dory_ecmp.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/dory_ecmp
+	$(SIGNOFF) run signoff/ecmp_bank.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/ecmp_bank
+	$(SIGNOFF) run signoff/dory_ecmp.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/dory_ecmp
 
 # both levels' flow as far as it goes, equivalence of each level's last netlist, the routed partition's wires and
 # slack, early sign-off and floorplan checks;
 # the top places on the partition's views, so the levels run one after the other
 check-flow:
 	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early
-	signoff run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
+	$(SIGNOFF) run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
 	$(MAKE) -j1 top-place
 	$(MAKE) -j1 top-eq top-check top-check-bad top-early
 
