@@ -52,3 +52,20 @@ Hold slack (routed)       +12.5 ps     +10.7 ps
 The record check failed because ``runs/signoff.csv`` does not exist yet; a run with ``--record`` is
 made once the partition passes. The after column comes from ``--only power,ir,slack,routing,electrical``
 on commit 08bbdc2; the other checks were not repeated.
+
+Second run
+----------
+
+The whole run was repeated on commit 36e6f81, with the fixes above and the testbench's two new runs,
+and recorded in ``runs/signoff.csv``. It ended in SIGNOFF FAIL with 26 checks passed and one failed::
+
+   FAIL  clocks       9 of 10 items passed
+         fail port_skew/func/SS/core_clk: 0.044979 ns (at most 0.03545), u_decide.bypass_select[7]$_DFF_P_/CLK
+         at 0.2799, mean 0.2349; 12 of 1743 port registers over
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+
+The clock tree was rebuilt when the grid changed, and twelve registers on port paths now sit 45 ps
+after the mean arrival of the port registers, against 5% of the period. The first run passed this
+item. It is listed as open and is the next change to the partition's tree.
