@@ -9,6 +9,7 @@ all: top
 include tools/tools.mk
 include flow/ecmp_bank/bank.mk
 include flow/dory_ecmp/top.mk
+include tests/scan/scan.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -29,9 +30,9 @@ check-function:
 # slack, early sign-off and floorplan checks;
 # the top places on the partition's views, so the levels run one after the other
 check-flow:
-	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early
+	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early bank-scan-shift bank-scan-shift-bad
 	$(SIGNOFF) run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
-	$(MAKE) -j1 top-place
+	$(MAKE) -j1 top-place top-scan-shift
 	$(MAKE) -j1 top-eq top-check top-check-bad top-early
 
 help:
@@ -39,4 +40,5 @@ help:
 	@echo "bank           partition from RTL to GDS, views and pictures"
 	@echo "top            top level to placement on the partition views"
 	@echo "early          early sign-off of both levels' constraints"
+	@echo "bank-scan-shift, top-scan-shift  shift every scan chain of a level's latest netlist"
 	@echo "clean          remove every built file"
