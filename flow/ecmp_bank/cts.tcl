@@ -70,6 +70,37 @@ foreach name $leaf_nets {
 }
 set free_nets [lsort -unique [concat $leaf_nets $parent_nets]]
 set taken [dict create]
+set before_hanging [dict create]
+
+# delay of a tree net's stage, from its driver's input to past each load (a buffer load's output)
+proc driver_input_arrival {net} {
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  return [clock_arrival [get_pins -of_objects $driver -filter "direction == input"]]
+}
+
+proc stage_delays {net} {
+  set start [driver_input_arrival $net]
+  set delays {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [$pin instance]
+    if {[string match BUF* [get_property $inst ref_name]] || [string match INV* [get_property $inst ref_name]]} {
+      set pin [get_pins -of_objects $inst -filter "direction == output"]
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} { lappend delays [list $pin [expr {$arrival - $start}]] }
+  }
+  return $delays
+}
+
+proc slowdown {net delays} {
+  set start [driver_input_arrival $net]
+  set worst -1e30
+  foreach entry $delays {
+    lassign $entry pin before
+    set worst [expr {max($worst, [clock_arrival $pin] - $start - $before)}]
+  }
+  return $worst
+}
 
 # arrival and place of the driver of every such net
 set tree_nets {}
@@ -123,6 +154,9 @@ dict for {macro load_pins} $pins_by_macro {
     }
   }
   lassign $choice net arrival
+  if {![dict exists $taken [get_full_name $net]]} {
+    dict set before_hanging [get_full_name $net] [list $net [stage_delays $net]]
+  }
   dict incr taken [get_full_name $net]
   foreach pin $load_pins { connect_pin $net $pin }
 
@@ -131,6 +165,34 @@ dict for {macro load_pins} $pins_by_macro {
   insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $load_pins -location [list [expr {$x + $side * 2.0}] $y] \
     -buffer_name sram_clock_buffer -net_name sram_clock
   puts [format "sram clocks: %s on %s (%.1f ps, aim %.1f ps)" $macro [get_full_name $net] $arrival $aim]
+}
+
+# The tree builder sized each driver for its own loads, down to a BUFx2 for a single leaf buffer, and
+# two SRAM buffers on such a net made the registers below it 30 ps late. The driver of each net that
+# took an SRAM is sized again, to the size that brings its former loads nearest their delay before.
+# Every size is tried, because a BUFx8 or BUFx24 can be slower here than a BUFx6f or BUFx12f.
+set drive_sizes {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set restore_tolerance 3.0
+estimate_parasitics -placement
+dict for {name entry} $before_hanging {
+  lassign $entry net delays
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set start [get_property $driver ref_name]
+  set master $start
+  set slower [slowdown $net $delays]
+  if {$slower > $restore_tolerance && [regexp {^BUFx[0-9]+f?(_.*)$} $start -> flavour]} {
+    foreach size $drive_sizes {
+      replace_cell $driver $size$flavour
+      set trial [slowdown $net $delays]
+      if {abs($trial) < abs($slower)} {
+        set master $size$flavour
+        set slower $trial
+      }
+    }
+    replace_cell $driver $master
+  }
+  puts [format "sram clocks: %s driven by %s, was %s, loads %.1f ps later than before the SRAMs" \
+    $name $master $start $slower]
 }
 
 # Port budgets count from the mean clock arrival, which exists only now: read the constraints again.
