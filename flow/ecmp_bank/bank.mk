@@ -135,8 +135,17 @@ view_libs_fast = $(fast_libs) $(sram_libs)
 view_libs_typical = $(typical_libs) $(sram_libs)
 
 .PHONY: bank-views
-bank-views: $(BANK_VIEWS)/$(BANK_VIEW_STAGE).done
+bank-views: $(BANK_VIEWS)/$(BANK_VIEW_STAGE).done $(BANK_VIEWS)/ecmp_bank.gds $(BANK_VIEWS)/ecmp_bank.v
 	@cat $(BANK_VIEWS)/latency_*.txt
+
+# the final layout and netlist beside the views, for the top's GDS and flat timing
+$(BANK_VIEWS)/ecmp_bank.gds: $(BANK_RESULTS)/6_final.odb
+	mkdir -p $(BANK_VIEWS)
+	cp $(BANK_RESULTS)/6_final.gds $@
+
+$(BANK_VIEWS)/ecmp_bank.v: $(BANK_RESULTS)/6_final.odb
+	mkdir -p $(BANK_VIEWS)
+	cp $(BANK_RESULTS)/6_final.v $@
 
 $(BANK_VIEWS)/ecmp_bank_views.sdc: $(BANK_SDC) $(BANK_SDC_PARTS)
 	mkdir -p $(BANK_VIEWS)
