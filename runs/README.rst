@@ -14,6 +14,7 @@ partition routed           6833ea1   GDS          +14.6      0          +12.3   
 partition sign-off         6833ea1   sign-off     +13.1      0          +12.5          0 over tracks    0         3,438 um2               ecmp_bank_signoff
 partition grid and ports   08bbdc2   GDS          +2.6       0          +10.7          0 over tracks    0         3,447 um2               ecmp_bank_signoff
 partition sign-off 2       36e6f81   sign-off     +2.6       0          +10.7          0 over tracks    0         3,361 um2               ecmp_bank_signoff
+partition sign-off 3       a23f6ce   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 top trial, run 10          b17a420   placed       -131.0     -18,500    +19.8 (ideal)  not run          not run   57,214 cells synth      dory_ecmp_trial
 top timing, run r7         7074367   placed       0 (+15.5)  0          +19.8 (ideal)  not run          not run   57,731 cells synth      dory_ecmp_trial
 top placed, check run      41ef41d   placed       0 (+18.1)  0          not read       not run          not run   66,625 cells placed     dory_ecmp_trial

@@ -69,3 +69,48 @@ and recorded in ``runs/signoff.csv``. It ended in SIGNOFF FAIL with 26 checks pa
 The clock tree was rebuilt when the grid changed, and twelve registers on port paths now sit 45 ps
 after the mean arrival of the port registers, against 5% of the period. The first run passed this
 item. It is listed as open and is the next change to the partition's tree.
+
+Third run
+---------
+
+The twelve late registers all hang on one free leaf buffer in the decide logic between the two flowlet
+stacks. The tree builder had sized that leaf's driver down to a BUFx2 for its single load, and the
+SRAM clock step then hung the clock buffers of flowlet ways 1 and 5 on the same net. The driver's
+slew rose to 71.5 ps and its delay to 55 ps, and every register below it came about 30 ps late.
+
+The SRAM clock step now records, for every tree net that takes an SRAM, each former load's delay from
+the driver's input, and after hanging the SRAMs sizes the driver again (every size from BUFx2 to
+BUFx24 is tried, since delay does not fall steadily with size here) to the one that brings those
+loads nearest their former delay::
+
+   sram clocks: clknet_4_3__f_clk driven by BUFx12f_ASAP7_75t_R, was BUFx2_ASAP7_75t_R, loads 2.6 ps later than before the SRAMs
+   sram clocks: clknet_4_1__f_clk driven by BUFx12f_ASAP7_75t_R, was BUFx6f_ASAP7_75t_R, loads 8.4 ps later than before the SRAMs
+
+===================================== ============== ==============
+Figure (slow corner unless marked)    Second run     Third run
+===================================== ============== ==============
+Port skew                             45.0 ps        13.6 ps
+Clock skew                            n/a            20.5 ps
+Setup slack                           +2.6 ps        +11.0 ps
+Hold slack (fast)                     +10.7 ps       +14.8 ps
+Hold buffers, share of cell area      4.1%           3.6%
+Latest SRAM clock pin                 269.2 ps       238.3 ps
+IR drop                               0.475%         0.475%
+Power                                 139.8 mW       139.7 mW
+===================================== ============== ==============
+
+The whole run on commit a23f6ce (``signoff run signoff/ecmp_bank.toml``, 12 minutes) ended in
+SIGNOFF PASS, with 28 checks passed, none failed, and frozen, antenna, rebuilt, levels, goals and
+faults not applicable::
+
+   PASS  clocks       10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ecmp_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Coverage reached 100% of lines and branches, and mutants 96.7% (29 of 30) in the draw over all modules
+and 90% in control logic. The figures lie within the record check's 2% of ``runs/signoff.csv``, which
+was not renewed.
