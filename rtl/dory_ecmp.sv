@@ -323,10 +323,10 @@ module dory_ecmp
   );
 
   // table writes
-  logic [1:0]               issue_tbl_valid;
-  logic [1:0]               issue_tbl_down;
-  logic [2*WORD_ADDR_W-1:0] issue_tbl_addr;
-  logic [2*WORD_W-1:0]      issue_tbl_data;
+  logic [BANKS-1:0]             issue_tbl_valid;
+  logic [BANKS-1:0]             issue_tbl_down;
+  logic [BANKS*WORD_ADDR_W-1:0] issue_tbl_addr;
+  logic [BANKS*WORD_W-1:0]      issue_tbl_data;
 
   dory_table_arbiter u_table_arbiter (
     .clk(clk),
@@ -399,10 +399,10 @@ module dory_ecmp
       .req_set_in(issue_set[SET_W*b +: SET_W]),
       .req_bucket_in(issue_bucket[BUCKET_W*b +: BUCKET_W]),
       .req_gap_in(issue_gap[GAP_W*b +: GAP_W]),
-      .tbl_valid_in(issue_tbl_valid[b/4]),
-      .tbl_down_in(issue_tbl_down[b/4]),
-      .tbl_addr_in(issue_tbl_addr[WORD_ADDR_W*(b/4) +: WORD_ADDR_W]),
-      .tbl_data_in(issue_tbl_data[WORD_W*(b/4) +: WORD_W]),
+      .tbl_valid_in(issue_tbl_valid[b]),
+      .tbl_down_in(issue_tbl_down[b]),
+      .tbl_addr_in(issue_tbl_addr[WORD_ADDR_W*b +: WORD_ADDR_W]),
+      .tbl_data_in(issue_tbl_data[WORD_W*b +: WORD_W]),
       .rst_out_n(bank_rst_n[b]),
       .tick(bank_tick[b]),
       .req_valid(bank_req_valid[b]),

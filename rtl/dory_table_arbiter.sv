@@ -18,10 +18,10 @@ module dory_table_arbiter
   output logic                       rebalance_grant,
   output logic                       ahb_grant,
   output logic                       launch_free,
-  output logic [1:0]                 tbl_valid,
-  output logic [1:0]                 tbl_down,
-  output logic [2*WORD_ADDR_W-1:0]   tbl_addr,
-  output logic [2*WORD_W-1:0]        tbl_data
+  output logic [BANKS-1:0]             tbl_valid,
+  output logic [BANKS-1:0]             tbl_down,
+  output logic [BANKS*WORD_ADDR_W-1:0] tbl_addr,
+  output logic [BANKS*WORD_W-1:0]      tbl_data
 );
 
   // reserved edge once in 256
@@ -101,30 +101,41 @@ module dory_table_arbiter
     end
   end
 
-  // one issue register for each row of banks, each driving only its own four bank stages
-  logic issue_clk;
+  // issue registers
+  // Each bank stage has its own copy, placed in the strip right above its bank, so that a south-row
+  // stage gets its own wire down across the north row and no write bus runs along the middle channel.
+  for (genvar b = 0; b < BANKS; b++) begin : g_issue
+    logic                   issue_valid;
+    logic                   issue_down;
+    logic [WORD_ADDR_W-1:0] issue_addr;
+    logic [WORD_W-1:0]      issue_data;
+    logic                   issue_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tbl_valid <= '0;
-    end else begin
-      tbl_valid <= {2{grant_valid}};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issue_valid <= 1'b0;
+      end else begin
+        issue_valid <= grant_valid;
+      end
     end
-  end
 
-  cell_clock_gate u_issue_gate (
-    .clk(clk),
-    .enable(grant_valid),
-    .test_enable(scan_en),
-    .gated_clk(issue_clk)
-  );
+    cell_clock_gate u_issue_gate (
+      .clk(clk),
+      .enable(grant_valid),
+      .test_enable(scan_en),
+      .gated_clk(issue_clk)
+    );
 
-  always_ff @(posedge issue_clk) begin
-    for (int r = 0; r < 2; r++) begin
-      tbl_down[r] <= grant_down;
-      tbl_addr[WORD_ADDR_W*r +: WORD_ADDR_W] <= grant_addr;
-      tbl_data[WORD_W*r +: WORD_W] <= grant_data;
+    always_ff @(posedge issue_clk) begin
+      issue_down <= grant_down;
+      issue_addr <= grant_addr;
+      issue_data <= grant_data;
     end
+
+    assign tbl_valid[b] = issue_valid;
+    assign tbl_down[b] = issue_down;
+    assign tbl_addr[WORD_ADDR_W*b +: WORD_ADDR_W] = issue_addr;
+    assign tbl_data[WORD_W*b +: WORD_W] = issue_data;
   end
 
 endmodule
