@@ -65,7 +65,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=contention +seed=2",
+      "+test=contention,one_bank +seed=2",
       "+test=latency +seed=3",
       "+test=same_set +seed=4",
       "+test=down_moves +seed=5",
@@ -75,7 +75,7 @@
       "+test=resets_both +seed=9",
       "+test=ahb_regs +seed=10",
       "+test=down_copies +seed=11",
-      "+test=victims +seed=12"
+      "+test=victims,ring_order +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

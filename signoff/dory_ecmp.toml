@@ -93,3 +93,24 @@ reason = "simulated as written: read flat by the mutation reader with the other 
 [[mutants.keep]]
 module = "dory_ingress"
 reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
+
+# coverage
+[[coverage.exclude]]
+module = "dory_core_regs"
+text = ["end else if (index == 10'h082) begin"]
+reason = "the AHB slave sends across the bridge only the offsets and directions that this decode maps to an operation, so no command reaches the final return of OP_NONE"
+
+[[coverage.exclude]]
+module = "dory_core_regs"
+text = ["end else if (parity_count > 32'hFFFF_FFFF - {28'd0, parity_sum}) begin"]
+reason = "PARITY_ERRORS saturates only after 2^32 - 1 counted errors, and no input can give a flowlet entry a parity error, since every write stores a whole entry with its parity"
+
+[[coverage.exclude]]
+module = "dory_core_regs"
+text = ["if (landed_partial) begin"]
+reason = "every bucket write leaves the issue registers for all eight banks at one edge and lands in all eight copies at one edge, so the eight stat_write_done pulses never arrive in different cycles"
+
+[[coverage.exclude]]
+module = "dory_rebalancer"
+text = ["default: begin"]
+reason = "the state register takes only the six codes of state_t, each with an arm of its own, so the default arm is reached from no state"

@@ -240,6 +240,7 @@ module dory_ecmp_tb;
     longint accepted;
     longint shown;
     bit timed;
+    bit probed;
   } record_t;
 
   beat_t offers[$];
@@ -253,6 +254,8 @@ module dory_ecmp_tb;
   int ready_mode = 0;
   int stall_left = 0;
   bit timing_lookups = 0;
+  bit probing = 0;
+  longint probe_cycles[$];
   int latency_max = 0;
   int latency_min = 1000;
   int latency_count = 0;
@@ -352,6 +355,8 @@ module dory_ecmp_tb;
             if (r.shown - r.accepted - 1 < latency_min)
               latency_min = int'(r.shown - r.accepted - 1);
           end
+          if (r.probed)
+            probe_cycles.push_back(cycle);
           check_beat(r);
         end
       end
@@ -395,6 +400,7 @@ module dory_ecmp_tb;
           r.accepted = cycle;
           r.shown = -1;
           r.timed = timing_lookups;
+          r.probed = probing;
           pending.push_back(r);
           for (int i = 0; i < 4; i++)
             accepted_lookups += b.mask[i];
@@ -469,6 +475,7 @@ module dory_ecmp_tb;
   longint fabric_release = 0;
   longint fabric_fall = 0;
   longint ahb_address_hcycle = -1;
+  realtime ahb_address_time;
   longint ahb_issue_cycle;
   longint ahb_complete_cycle;
 
@@ -500,6 +507,7 @@ module dory_ecmp_tb;
   ahb_response_t ahb_responses[int];
   int ahb_issued = 0;
   int ahb_served = 0;
+  bit chain_active = 0;
 
   task automatic ahb(input bit write, input logic [11:0] address, input logic [31:0] data,
                      output logic [31:0] read_data, output bit error, output bit aborted);
@@ -521,7 +529,7 @@ module dory_ecmp_tb;
     forever begin
       ahb_request_t request;
       ahb_response_t response;
-      wait (ahb_requests.size() > 0);
+      wait (ahb_requests.size() > 0 && !chain_active);
       request = ahb_requests.pop_front();
       ahb_transfer(request.write, request.address, request.data, response.data, response.error, response.aborted);
       ahb_responses[ahb_served] = response;
@@ -544,6 +552,7 @@ module dory_ecmp_tb;
     htrans = 2'b10;
     hwrite = write;
     ahb_address_hcycle = hcycle;
+    ahb_address_time = $realtime;
     while (hready !== 1'b1) begin
       @(negedge hclk);
       n++;
@@ -757,6 +766,9 @@ module dory_ecmp_tb;
       fail($sformatf("CORE_STATUS valid entries %0d, expected %0d", data[21:16], model.valid_entries()));
     if (model.group_unresolved && data[14:8] !== model.unresolved_group)
       fail($sformatf("CORE_STATUS unresolved group %0d, expected %0d", data[14:8], model.unresolved_group));
+    // every rebalancer write lands in all eight copies four cycles after its grant
+    if (data[31:24] !== 8'd0 && data[31:24] !== 8'd4)
+      fail($sformatf("CORE_STATUS rewrite latency %0d cycles, expected 4", data[31:24]));
   endtask
 
   // resets
@@ -872,7 +884,7 @@ module dory_ecmp_tb;
     rate = real'(accepted_lookups) / real'(last_accept - first_accept + 1);
     $display("FIGURE lookups_per_cycle %0.3f", rate);
     if (rate < 3.6)
-      $display("lookups per cycle %0.3f is under 3.6", rate);
+      fail($sformatf("lookups per cycle %0.3f is under 3.6", rate));
   endtask
 
   // all lanes to one bank with long result stalls
@@ -934,6 +946,9 @@ module dory_ecmp_tb;
     timing_lookups = 0;
     $display("FIGURE uncontended_latency_cycles %0d", latency_max);
     $display("uncontended lookups timed %0d, latency from %0d to %0d cycles", latency_count, latency_min, latency_max);
+    if (latency_count == 0 || latency_min < 14 || latency_max > 15)
+      fail($sformatf("uncontended latency from %0d to %0d cycles over %0d lookups, outside 14 to 15",
+                     latency_min, latency_max, latency_count));
     wait_pass_done();
     for (int w = 0; w < 8; w++)
       check_word({7'd2, 3'(w)});
@@ -1182,7 +1197,15 @@ module dory_ecmp_tb;
       end
 
     if (!moves) begin
-      down_event(X);
+      // the pass starts at group 0 and an AHB write to that group is granted while it is processed
+      stage_word(uniform_word(16'h0A0A));
+      fork
+        down_event(X);
+        begin
+          core_cycles(6);
+          write_word({7'd0, 3'd0}, uniform_word(16'h0A0A));
+        end
+      join
       wait_pass_done();
       rebalance_cases(X, g1, g3, five, mixed, load);
       return;
@@ -1310,8 +1333,8 @@ module dory_ecmp_tb;
     wait_pass_done();
     read_reg(CORE_STATUS, data);
     $display("FIGURE rewrite_latency_cycles %0d", data[31:24]);
-    if (data[31:24] == 0)
-      fail("CORE_STATUS.rewrite_latency_max is 0 after rewrites");
+    if (data[31:24] != 4)
+      fail($sformatf("CORE_STATUS.rewrite_latency_max is %0d after rewrites, expected 4", data[31:24]));
     drain();
     for (int w = 0; w < 8; w++) begin
       check_word({g1, 3'(w)});
@@ -2008,20 +2031,356 @@ module dory_ecmp_tb;
     drain();
   endtask
 
-  initial begin
-    int seed;
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    verbose = $test$plusargs("verbose");
-    rng_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
-    model = new();
-    build_corrections();
-    build_field_basis();
-    start();
-    case (test_name)
+  // widest span of three consecutive probed result beats, leaving out those that pass while the
+  // bank queue fills and drains
+  function automatic longint widest_span();
+    longint widest;
+    widest = 0;
+    for (int n = 2; n + 5 < probe_cycles.size(); n++)
+      if (probe_cycles[n + 3] - probe_cycles[n] > widest)
+        widest = probe_cycles[n + 3] - probe_cycles[n];
+    return widest;
+  endfunction
+
+  task automatic probe_traffic(ref flow_t pool[$], input int beats);
+    probe_cycles.delete();
+    probing = 1;
+    push_traffic(pool, beats, 0);
+    wait_offers();
+    probing = 0;
+    drain();
+  endtask
+
+  // four lanes a beat to one bank keep its queue full, so the bank issues at every edge that is not
+  // launch-free: with at most one such edge in any four, twelve lookups take at most sixteen cycles,
+  // and without table writes exactly one edge in 256 is launch-free
+  task automatic test_one_bank();
+    localparam logic [6:0] GROUP = 7'd6;
+    localparam logic [15:0] GONE = 16'h0C7F;
+    flow_t pool[$];
+    longint span;
+    int lookups;
+    load_group(GROUP, 16'h0C61, 6);
+
+    // every bank alone
+    for (int b = 0; b < 8; b++) begin
+      pool.delete();
+      for (int i = 0; i < 24; i++)
+        pool.push_back(flow_at(b, 40 + i, GROUP));
+      probe_traffic(pool, 48);
+      span = widest_span();
+      if (span > 16)
+        fail($sformatf("bank %0d alone: twelve lookups took %0d cycles", b, span));
+    end
+
+    // reserved edges in a long run to bank 7
+    probe_traffic(pool, 660);
+    lookups = 4 * 640;
+    span = probe_cycles[650] - probe_cycles[10];
+    $display("bank 7 alone: %0d lookups in %0d cycles", lookups, span);
+    if (span < lookups + lookups / 256 - 1 || span > lookups + lookups / 256 + 2)
+      fail($sformatf("bank 7 alone: %0d lookups in %0d cycles, against one reserved edge in 256", lookups, span));
+    if (widest_span() > 16)
+      fail($sformatf("bank 7 alone: twelve lookups took %0d cycles", widest_span()));
+
+    // a pass that rewrites every word of four groups while bank 7 is kept full
+    for (int g = 8; g < 12; g++)
+      for (int w = 0; w < 8; w++) begin
+        logic [127:0] value;
+        for (int j = 0; j < 8; j++)
+          value[16*j +: 16] = j == w ? GONE : 16'h0C80 + 16'(16 * g + j);
+        write_word({7'(g), 3'(w)}, value);
+      end
+    probe_cycles.delete();
+    probing = 1;
+    push_traffic(pool, 320, 0);
+    core_cycles(100);
+    down_event(GONE);
+    wait_offers();
+    probing = 0;
+    drain();
+    span = widest_span();
+    $display("bank 7 during rewrites: widest span of twelve lookups %0d cycles", span);
+    if (span > 16)
+      fail($sformatf("bank 7 during rewrites: twelve lookups took %0d cycles", span));
+    wait_pass_done();
+    check_core_status();
+    for (int g = 8; g < 12; g++)
+      for (int w = 0; w < 8; w++)
+        check_word({7'(g), 3'(w)});
+  endtask
+
+  // the lookup rule's ring order for every own bucket and every run of down buckets in every bank,
+  // looked up long before the pass, which starts at group 0, reaches these groups
+  task automatic test_ring_order();
+    localparam logic [15:0] GONE = 16'h7E00;
+    localparam logic [6:0] FIRST = 7'd120;
+    flow_t flows[$];
+    int sets[$];
+    int placed[8];
+    for (int s = 0; s < 48; s++)
+      sets.push_back(s);
+    for (int s = 100; s < 116; s++)
+      sets.push_back(s);
+
+    // group 120 + r - 1 holds in word w a run of r down buckets from bucket w, and group 127 holds
+    // seven dead words and a word 7 whose run wraps from bucket 6, the last word the pass rewrites
+    for (int g = 0; g < 8; g++)
+      for (int w = 0; w < 8; w++) begin
+        logic [127:0] value;
+        int length;
+        int from;
+        length = g < 7 ? g + 1 : w < 7 ? 8 : 4;
+        from = g < 7 ? w : 6;
+        for (int j = 0; j < 8; j++)
+          value[16*j +: 16] = (j - from + 8) % 8 < length ? GONE : 16'h7000 + 16'(64 * g + 8 * w + j);
+        write_word({FIRST + 7'(g), 3'(w)}, value);
+      end
+
+    // a new flow for every bucket of every group in every bank, eight to a set
+    foreach (placed[b])
+      placed[b] = 0;
+    for (int g = 0; g < 8; g++)
+      for (int bucket = 0; bucket < 64; bucket++)
+        for (int b = 0; b < 8; b++) begin
+          flows.push_back(flow_in(b, sets[placed[b] % sets.size()], 6'(bucket), FIRST + 7'(g)));
+          placed[b]++;
+        end
+
+    down_event(GONE);
+    core_cycles(24);
+    touch_all(flows);
+    drain();
+    wait_pass_done();
+    for (int w = 0; w < 8; w++) begin
+      check_word({FIRST, 3'(w)});
+      check_word({FIRST + 7'd7, 3'(w)});
+    end
+    touch_all(flows);
+    drain();
+    check_core_status();
+  endtask
+
+  // a fabric reset less than a core cycle after the request can first rise must drop the write,
+  // since the request data is loaded at the end of the data phase at the earliest, the request rises
+  // a fabric cycle later and the core side sees it only through two synchronizer flops
+  task automatic test_fabric_reset_early();
+    logic [9:0] address;
+    address = {7'd51, 3'd0};
+    write_word(address, {8{16'h0B01}});
+    for (int n = 0; n < 6; n++) begin
+      logic [127:0] old_word;
+      logic [127:0] new_word;
+      logic [127:0] value;
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      old_word = model.word_now(address);
+      new_word = old_word ^ {8{16'h0110 + 16'(n)}};
+      stage_word(new_word);
+      ahb_address_hcycle = -1;
+      fork
+        ahb(1, BUCKET_WRITE, {22'd0, address}, data, error, aborted);
+        begin
+          realtime wake;
+          wait (ahb_address_hcycle >= 0);
+          // address phase at the next rising edge, data loaded one edge on, request one more on
+          wake = ahb_address_time + hclk_period_ns / 2.0 + 2.0 * hclk_period_ns + (0.1 + 0.15 * n) * period_ns;
+          #(wake - $realtime);
+          hresetn = 0;
+          fabric_fall = hcycle;
+          hsel = 0;
+          htrans = 2'b00;
+          repeat (FABRIC_RESET_CYCLES) @(negedge hclk);
+          hresetn = 1;
+          fabric_release = hcycle;
+          staged = '0;
+          staged_known = 1;
+        end
+      join
+      if (!aborted)
+        fail($sformatf("BUCKET_WRITE across an early fabric reset (offset %0d) was answered", n));
+      expect_reg(STATUS, 32'h3, 32'h3);
+      write_reg(STATUS, 32'h2);
+      read_word(address, value);
+      if (value !== old_word)
+        fail($sformatf("BUCKET_WRITE cut by a fabric reset %0.2f ns after its request could rise landed: read %032h",
+                       (0.1 + 0.15 * n) * period_ns, value));
+      model.words[address].adopt(value, cycle);
+    end
+  endtask
+
+  // resets with scan_mode at 1, which bypasses both synchronizers
+  task automatic test_scan_mode_reset();
+    flow_t pool[$];
+    logic [6:0] group;
+    group = 7'd62;
+    load_group(group, 16'h0941, 5);
+    make_pool(pool, 200, group, 1);
+    touch_all(pool);
+    drain();
+    @(negedge clk);
+    scan_mode = 1;
+    fork
+      core_reset();
+      fabric_reset();
+    join
+    wait_core_ready();
+    // the synchronizers have long released, so the switch back makes no edge on either reset
+    @(negedge clk);
+    scan_mode = 0;
+    expect_reg(STATUS, 32'h3, 32'h3);
+    write_reg(STATUS, 32'h2);
+    expect_reg(GAP0 + 12'(4 * group), 32'h0000_FFFF);
+    check_down_list();
+    check_core_status();
+    settle_words(1);
+    touch_all(pool);
+    push_traffic(pool, 200, 1);
+    drain();
+  endtask
+
+  // back-to-back transfers: each address phase is driven through the data phase before it
+  task automatic ahb_chain(input ahb_request_t list[$], output ahb_response_t responses[$]);
+    int address_index;
+    int data_index;
+    int n;
+    responses.delete();
+    wait (ahb_requests.size() == 0 && ahb_served == ahb_issued);
+    chain_active = 1;
+    @(negedge hclk);
+    while (!hresetn || hcycle < fabric_release + 2)
+      @(negedge hclk);
+    address_index = 0;
+    data_index = -1;
+    n = 0;
+    forever begin
+      if (address_index >= 0) begin
+        hsel = 1;
+        haddr = list[address_index].address;
+        htrans = 2'b10;
+        hwrite = list[address_index].write;
+      end
+      else begin
+        hsel = 0;
+        htrans = 2'b00;
+        hwrite = 0;
+      end
+      if (data_index >= 0)
+        hwdata = list[data_index].data;
+      if (address_index < 0 && data_index < 0)
+        break;
+      // the coming rising edge samples what is driven now, and the outputs as they stand
+      if ($isunknown(hreadyout) || $isunknown(hresp))
+        fail("hreadyout or hresp unknown in a chain of transfers");
+      if (hreadyout === 1'b1) begin
+        if (data_index >= 0) begin
+          ahb_response_t response;
+          response.data = hrdata;
+          response.error = hresp;
+          response.aborted = 0;
+          responses.push_back(response);
+        end
+        data_index = address_index;
+        address_index = address_index >= 0 && address_index + 1 < list.size() ? address_index + 1 : -1;
+      end
+      @(negedge hclk);
+      n++;
+      if (n > 4000) begin
+        fail("a chain of transfers never completed");
+        finish();
+      end
+    end
+    chain_active = 0;
+  endtask
+
+  function automatic ahb_request_t request_of(bit write, logic [11:0] address, logic [31:0] data);
+    ahb_request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    return request;
+  endfunction
+
+  task automatic test_ahb_chains();
+    ahb_request_t list[$];
+    ahb_response_t responses[$];
+    logic [31:0] expected[$];
+    logic [31:0] masks[$];
+
+    // fabric and core registers mixed
+    set_gap(7'd20, 16'h0111);
+    list.push_back(request_of(1, GAP0 + 12'(4 * 21), 32'h0000_0222));
+    list.push_back(request_of(0, GAP0 + 12'(4 * 20), 0));
+    list.push_back(request_of(1, BUCKET_DATA0 + 12'd8, 32'h1234_5678));
+    list.push_back(request_of(0, GAP0 + 12'(4 * 21), 0));
+    list.push_back(request_of(0, BUCKET_DATA0 + 12'd8, 0));
+    list.push_back(request_of(0, CORE_STATUS, 0));
+    list.push_back(request_of(0, STATUS, 0));
+    list.push_back(request_of(0, 12'h1FC, 0));
+    list.push_back(request_of(1, DOWN_REMOVE, 32'h0000_0BAD));
+    list.push_back(request_of(0, PARITY_ERRORS, 0));
+    list.push_back(request_of(1, GAP0 + 12'(4 * 20), 32'h0000_0333));
+    list.push_back(request_of(0, GAP0 + 12'(4 * 20), 0));
+    list.push_back(request_of(0, GAP0 + 12'(4 * 21), 0));
+    expected = '{0, 32'h0111, 0, 32'h0222, 32'h1234_5678, model.core_status_flags(), 32'h1, 0, 0, 0, 0, 32'h0333,
+                 32'h0222};
+    masks = '{0, '1, 0, '1, '1, 32'h7, 32'h3, '1, 0, '1, 0, '1, '1};
+    ahb_chain(list, responses);
+    model.gap[21] = 16'h0222;
+    model.gap[20] = 16'h0333;
+    staged_known = 0;
+    if (responses.size() != list.size())
+      fail($sformatf("a chain of %0d transfers gave %0d responses", list.size(), responses.size()));
+    foreach (responses[i])
+      if (responses[i].error || (responses[i].data & masks[i]) !== (expected[i] & masks[i]))
+        fail($sformatf("transfer %0d of a chain at %03h: %s, read %08h, expected %08h", i, list[i].address,
+                       responses[i].error ? "ERROR" : "OKAY", responses[i].data, expected[i]));
+
+    // core reads back to back across a core reset: those before it see the gap as set, those while
+    // the core is in reset or initializing end with ERROR, and those after see the reset value
+    for (int k = 0; k < 12; k++) begin
+      int phase;
+      logic [15:0] gap;
+      gap = 16'h0444 + 16'(k);
+      set_gap(7'd22, gap);
+      list.delete();
+      for (int n = 0; n < 36; n++)
+        list.push_back(request_of(0, GAP0 + 12'(4 * 22), 0));
+      fork
+        ahb_chain(list, responses);
+        begin
+          repeat (10 + k) @(negedge hclk);
+          core_reset_assert();
+          core_cycles(CORE_RESET_CYCLES - 1);
+          core_reset_release();
+        end
+      join
+      phase = 0;
+      foreach (responses[i]) begin
+        if (responses[i].error) begin
+          if (phase == 2)
+            fail($sformatf("chain across a core reset (offset %0d): read %0d refused after the core was ready", k, i));
+          phase = 1;
+        end
+        else if (phase == 0 && responses[i].data[15:0] !== gap || phase > 0 && responses[i].data[15:0] !== 16'hFFFF)
+          fail($sformatf("chain across a core reset (offset %0d): read %0d gave %04h", k, i, responses[i].data[15:0]));
+        else if (phase == 1)
+          phase = 2;
+      end
+      if (phase != 2)
+        fail($sformatf("chain across a core reset (offset %0d) ended in phase %0d", k, phase));
+      wait_core_ready();
+      write_reg(STATUS, 32'h2);
+    end
+  endtask
+
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "contention": test_contention();
+      "one_bank": test_one_bank();
       "latency": test_latency();
       "same_set": test_sets();
       "down_moves": test_down(1);
@@ -2033,16 +2392,50 @@ module dory_ecmp_tb;
       "resets_fabric": begin
         test_fabric_reset();
         test_bridge_reset(1, 1);
+        test_fabric_reset_early();
       end
       "resets_both": begin
         test_bridge_reset(2, 2);
         test_random_reset();
+        test_scan_mode_reset();
       end
-      "ahb_regs": test_ahb_regs();
+      "ahb_regs": begin
+        test_ahb_regs();
+        test_ahb_chains();
+      end
       "down_copies": test_down_copies();
       "victims": test_victims();
-      default: fail({"unknown test ", test_name});
+      "ring_order": test_ring_order();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // a run may name several tests, separated by commas, which run in order
+  function automatic void split_names(string list, ref string names[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  initial begin
+    int seed;
+    string names[$];
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+    model = new();
+    build_corrections();
+    build_field_basis();
+    start();
+    split_names(test_name, names);
+    foreach (names[i])
+      run_test(names[i]);
     drain();
     finish();
   end

@@ -2,6 +2,11 @@
 
 module x_after_reset;
 
+  // both resets are low from time zero, and their minimum lengths of 4 core and 2 fabric cycles end here
+  localparam real MINIMUM_RESET_NS = 4.0;
+  localparam int RESET_CORE_CYCLES = 40;
+  localparam int RUN_CORE_CYCLES = 1500;
+
   logic clk = 0;
   logic hclk = 0;
   logic rst_n = 0;
@@ -16,6 +21,8 @@ module x_after_reset;
   logic [31:0] hrdata;
   logic [39:0] scan_out;
   int checked = 0;
+  int unknown = 0;
+  bit ready_seen = 0;
 
   always #0.3545 clk = ~clk;
   always #1.0 hclk = ~hclk;
@@ -55,24 +62,70 @@ module x_after_reset;
     .scan_out(scan_out)
   );
 
-  // both resets held past their minimum lengths, then released
+  // control outputs of the partitions, one bit each per bank
+  logic [7:0] bank_res_valid;
+  logic [7:0] bank_rd_valid;
+  logic [7:0] bank_init_done;
+  logic [7:0] bank_parity_error;
+  logic [7:0] bank_write_done;
+
+  assign bank_res_valid = {dut.u_bank7.res_valid, dut.u_bank6.res_valid, dut.u_bank5.res_valid, dut.u_bank4.res_valid,
+                           dut.u_bank3.res_valid, dut.u_bank2.res_valid, dut.u_bank1.res_valid, dut.u_bank0.res_valid};
+  assign bank_rd_valid = {dut.u_bank7.rd_valid, dut.u_bank6.rd_valid, dut.u_bank5.rd_valid, dut.u_bank4.rd_valid,
+                          dut.u_bank3.rd_valid, dut.u_bank2.rd_valid, dut.u_bank1.rd_valid, dut.u_bank0.rd_valid};
+  assign bank_init_done = {dut.u_bank7.stat_init_done, dut.u_bank6.stat_init_done, dut.u_bank5.stat_init_done,
+                           dut.u_bank4.stat_init_done, dut.u_bank3.stat_init_done, dut.u_bank2.stat_init_done,
+                           dut.u_bank1.stat_init_done, dut.u_bank0.stat_init_done};
+  assign bank_parity_error = {dut.u_bank7.stat_parity_error, dut.u_bank6.stat_parity_error,
+                              dut.u_bank5.stat_parity_error, dut.u_bank4.stat_parity_error,
+                              dut.u_bank3.stat_parity_error, dut.u_bank2.stat_parity_error,
+                              dut.u_bank1.stat_parity_error, dut.u_bank0.stat_parity_error};
+  assign bank_write_done = {dut.u_bank7.stat_write_done, dut.u_bank6.stat_write_done, dut.u_bank5.stat_write_done,
+                            dut.u_bank4.stat_write_done, dut.u_bank3.stat_write_done, dut.u_bank2.stat_write_done,
+                            dut.u_bank1.stat_write_done, dut.u_bank0.stat_write_done};
+
+  task automatic judge(string clock_name);
+    if ($realtime < MINIMUM_RESET_NS)
+      return;
+    checked++;
+    if ($isunknown({req_ready, res_valid, hreadyout, hresp})) begin
+      unknown++;
+      if (unknown <= 10)
+        $error("control output unknown at %0.3f ns (%s): req_ready %b res_valid %b hreadyout %b hresp %b",
+               $realtime, clock_name, req_ready, res_valid, hreadyout, hresp);
+    end
+    if ($isunknown({bank_res_valid, bank_rd_valid, bank_init_done, bank_parity_error, bank_write_done})) begin
+      unknown++;
+      if (unknown <= 10)
+        $error("control output unknown at %0.3f ns (%s): bank res_valid %b rd_valid %b stat_init_done %b stat_parity_error %b stat_write_done %b",
+               $realtime, clock_name, bank_res_valid, bank_rd_valid, bank_init_done, bank_parity_error, bank_write_done);
+    end
+    if (req_ready === 1'b1)
+      ready_seen = 1;
+  endtask
+
+  always @(negedge clk)
+    judge("core");
+
+  always @(negedge hclk)
+    judge("fabric");
+
+  // held well past the minimum, so that the outputs are judged in reset as well, then released
   initial begin
-    repeat (40) @(posedge clk);
+    repeat (RESET_CORE_CYCLES) @(posedge clk);
+    @(negedge clk);
     rst_n = 1;
     hresetn = 1;
-    repeat (400) @(posedge clk);
-    $display("control outputs checked in %0d cycles, none unknown", checked);
+    repeat (RUN_CORE_CYCLES) @(posedge clk);
+    if (!ready_seen)
+      $error("req_ready never rose after the reset");
+    $display("x_after_reset: %0d samples from %0.1f ns on, %0d with a control output unknown", checked,
+             MINIMUM_RESET_NS, unknown);
+    if (unknown == 0 && ready_seen)
+      $display("X CHECK PASS");
+    else
+      $display("X CHECK FAIL");
     $finish;
-  end
-
-  // judged from the end of the shortest legal reset on
-  always @(negedge clk) begin
-    if ($time > 30.0) begin
-      checked++;
-      if ($isunknown(req_ready) || $isunknown(res_valid) || $isunknown(hreadyout) || $isunknown(hresp))
-        $error("control output unknown at %0t: req_ready %b res_valid %b hreadyout %b hresp %b",
-               $time, req_ready, res_valid, hreadyout, hresp);
-    end
   end
 
 endmodule
