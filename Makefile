@@ -10,6 +10,8 @@ include tools/tools.mk
 include flow/ecmp_bank/bank.mk
 include flow/dory_ecmp/top.mk
 include tests/scan/scan.mk
+include scripts/metrics.mk
+include tests/function.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -21,19 +23,39 @@ SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 
 check: check-function check-flow
 
-# lock, design, testbench and mutants at both levels
+# lock, design, testbench, coverage and mutants at both levels, and the four-state run
 check-function:
-	$(SIGNOFF) run signoff/ecmp_bank.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/ecmp_bank
-	$(SIGNOFF) run signoff/dory_ecmp.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/dory_ecmp
+	$(SIGNOFF) run signoff/ecmp_bank.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/ecmp_bank
+	$(SIGNOFF) run signoff/dory_ecmp.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/dory_ecmp
+	$(MAKE) x-check x-check-bad
 
 # both levels' flow as far as it goes, equivalence of each level's last netlist, the routed partition's wires and
 # slack, early sign-off and floorplan checks;
 # the top places on the partition's views, so the levels run one after the other
 check-flow:
 	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early bank-scan-shift bank-scan-shift-bad
+	$(MAKE) -j1 bank-metrics metrics-bad
 	$(SIGNOFF) run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
 	$(MAKE) -j1 top-place top-scan-shift
 	$(MAKE) -j1 top-eq top-check top-check-bad top-early
+
+# Sign-off: both levels from a clean checkout to GDS, the whole sign-off of each level, then the project's own
+# checks of what the command does not measure. Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEPS := bank-final bank-views bank-eq top-final top-eq
+SIGNOFF_SCRIPTS := bank-metrics top-metrics flat-timing bank-scan-shift top-scan-shift x-check
+signoff:
+	$(MAKE) -j1 $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_OUT)
+	failed=""; \
+	$(SIGNOFF) run signoff/ecmp_bank.toml --out $(SIGNOFF_OUT)/ecmp_bank > $(SIGNOFF_OUT)_ecmp_bank.log 2>&1 || failed="$$failed ecmp_bank"; \
+	tail -1 $(SIGNOFF_OUT)_ecmp_bank.log; \
+	$(SIGNOFF) run signoff/dory_ecmp.toml --out $(SIGNOFF_OUT)/dory_ecmp > $(SIGNOFF_OUT)_dory_ecmp.log 2>&1 || failed="$$failed dory_ecmp"; \
+	tail -1 $(SIGNOFF_OUT)_dory_ecmp.log; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) -j1 $$step TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps that failed:$$failed"; false; fi
 
 help:
 	@echo "check          continuous integration: function checks, flow, early sign-off, floorplan checks"
@@ -41,4 +63,7 @@ help:
 	@echo "top            top level to placement on the partition views"
 	@echo "early          early sign-off of both levels' constraints"
 	@echo "bank-scan-shift, top-scan-shift  shift every scan chain of a level's latest netlist"
+	@echo "bank-metrics, top-metrics, flat-timing  the targets that sign-off does not measure"
+	@echo "x-check        four-state run of the top: no control output unknown after reset"
+	@echo "signoff        both levels to GDS, their whole sign-off and the own checks"
 	@echo "clean          remove every built file"
