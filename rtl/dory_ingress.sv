@@ -144,10 +144,16 @@ module dory_ingress
         end
       end
     end
+    // Each lane goes to the constant position that its offset selects. A part-select at a variable
+    // position here was evaluated wrongly by one simulator once the design was read flat.
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < LANES; i++) begin
         if (hash_mask[i] && hash_bank[3*i +: 3] == 3'(b)) begin
-          hashed.steer[LANES*2*b + 2*hashed.count[3*b +: 2] +: 2] = 2'(i);
+          for (int s = 0; s < LANES; s++) begin
+            if (hashed.offset[2*i +: 2] == 2'(s)) begin
+              hashed.steer[LANES*2*b + 2*s +: 2] = 2'(i);
+            end
+          end
           hashed.count[3*b +: 3] = hashed.count[3*b +: 3] + 3'd1;
         end
       end

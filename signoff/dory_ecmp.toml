@@ -61,39 +61,6 @@ scheme = "qualified"
 from = ["u_bridge.send_write", "u_bridge.send_addr", "u_bridge.send_wdata", "u_bridge.send_word", "u_bridge.reply"]
 reason = "held by the sender from before its request edge until the acknowledge returns, and taken only under the synchronized handshake"
 
-[[mutants.keep]]
-module = "dory_read_port"
-reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
-
-[[mutants.keep]]
-module = "dory_rebalancer"
-reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
-
-[[mutants.keep]]
-module = "dory_reorder"
-reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
-
-[[mutants.keep]]
-module = "dory_reset_dist"
-reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
-
-[[mutants.keep]]
-module = "dory_core_regs"
-reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
-
-
-[[mutants.keep]]
-module = "dory_down_list"
-reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
-
-[[mutants.keep]]
-module = "dory_gap_table"
-reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
-
-[[mutants.keep]]
-module = "dory_ingress"
-reason = "simulated as written: read flat by the mutation reader with the other top units, the unmutated testbench runs fail (lookups report hits on empty sets) while the same runs on the RTL pass; the cause is not found yet, and keeping any one half of the top units does not clear it"
-
 # coverage
 [[coverage.exclude]]
 module = "dory_core_regs"
