@@ -175,9 +175,10 @@ Dory-ECMP specification, except for row 16, which is open.
        (1.57:1). The planned outline and 62% partition utilization cannot both
        hold with the partition as synthesized.
      - medium
-     - Open, to be resolved at RTL freeze, when the outline is fixed. At the
-       same height, 1.8:1 needs partitions about 141 um wide, about 53%
-       utilization at the synthesized area.
+     - Resolved at RTL freeze: the partition stays at 62%, and the die is
+       widened to 1.8:1 (613.872 x 341.010 um), which leaves about 47 um at
+       each side for top logic. The top needed that room: as wide as the
+       partitions, its global route overflowed in the strip.
      - the partition's synthesis count and the top-level trial placement
        (runs 9 and 10)
    * - 17

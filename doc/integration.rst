@@ -6,9 +6,8 @@ Dory-ECMP is delivered as one hard block, ``dory_ecmp``, which contains eight
 placements of the hardened partition ``ecmp_bank``. The chip carries eight
 blocks, one per ingress pipe. Every pin is on the north edge, where the ingress
 pipeline abuts the block, and the MMU's buffer macros may face the other three
-sides. As placed, the die is 533.952 x 341.010 um (1.57:1). The required
-outline near 1.8:1 is not met yet, and the outline is fixed at RTL freeze
-(specification, section Die outline).
+sides. The die is 613.872 x 341.010 um (1.80:1, 0.2093 mm2), the outline of
+the RTL freeze (specification, section Die outline).
 
 Clocks
 ======
@@ -238,7 +237,7 @@ views is derated by 10% and remains an estimate.
      - from the runs
    * - Die outline
      - near 1.8:1, fixed at RTL freeze
-     - 533.952 x 341.010 um (1.57:1) as placed, not met
+     - 613.872 x 341.010 um (1.80:1)
    * - Routed north edge against the pin order
      - exact match
      - from the runs

@@ -513,8 +513,8 @@ Three requesters share one arbiter, in fixed priority:
 
 The arbiter grants at an edge G only if the three issue edges before G+1 hold no
 launch-free edge, no reserved edge is due, and all eight banks have raised
-``stat_init_done``. A granted write is loaded at G+1 into two issue registers,
-one for each row of banks, each driving the bank stages of its own four banks.
+``stat_init_done``. A granted write is loaded at G+1 into eight issue registers,
+one for each bank, each driving the table-write inputs of its own bank stage.
 Edge G+1 is its issue edge, on which no lookup or read is launched to any bank.
 The write reaches the bank stages at G+2 and the partition input registers at
 G+3, and the bucket SRAMs latch it (or the down-list copies take it) at G+4 in
@@ -798,10 +798,8 @@ flop shifts. SRAM clocks are not gated, because each SRAM has its own enables.
 Floorplan
 =========
 
-The die is a rectangle with its long side north. As placed it is 533.952 x
-341.010 um (1.57:1), short of the required outline near 1.8:1 for the reasons
-given under Die outline. The partitions
-sit in two rows of four, all in R0, with 12 um channels between them. Banks 0 to
+The die is a rectangle of 613.872 x 341.010 um (1.80:1) with its long side
+north, sized as given under Die outline. The partitions sit in two rows of four, all in R0, with 12 um channels between them. Banks 0 to
 3 form the north row from west to east, and banks 4 to 7 the south row. A strip
 40 um tall along the north edge holds the top logic. Every port is on the north
 edge, because the ingress pipeline abuts that edge and the MMU's buffer macros
@@ -811,7 +809,10 @@ pin is at the middle of the edge, and AHB, events and scan are at the two ends.
 
 The bank stages of the north row sit in the strip above each partition. Those of
 the south row sit in the middle channel above each partition, and their wires
-cross the north row on M7.
+cross the north row on M7. Each bank's table-write issue register sits in the
+strip above the table-write pins of its column, so that the south row's write
+data drops straight down across the north row instead of running along the
+middle channel.
 
 The partition is 120.96 x 140.40 um. Its height is set by the stack of four
 flowlet SRAMs and its width by the synthesized area at 62% utilization. West to
@@ -907,33 +908,38 @@ The partition has 375 pins, all on its 120.96 um north edge. On M5, with a
 Die outline
 -----------
 
-The width holds four partitions, three 12 um channels and 7 um at each side,
-rounded up to a 0.432 um grid. The height holds the 40 um strip, two partitions,
-the 12 um middle channel and 8 um at the south edge, rounded up to the 0.27 um
-row.
+The height holds the 40 um strip, two partitions, the 12 um middle channel and
+8 um at the south edge, rounded up to the 0.27 um row. The width is 1.8 times the
+height, rounded up to the 0.432 um grid. The two rows of partitions with their
+12 um channels are centered, which leaves about 47 um at each side for top logic.
 
-.. list-table:: Die outline (as placed)
+.. list-table:: Die outline
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Size (um)
-   * - Width: 4 partitions of 120.96, 3 channels of 12, 7 at each side
-     - 533.952
+     - Size
    * - Height: strip of 40, 2 partitions of 140.40, middle channel of 12, 8 at
        the south edge
-     - 341.010
+     - 341.010 um
+   * - Width: 1.8 times the height
+     - 613.872 um
+   * - Area
+     - 0.2093 mm2
    * - Aspect ratio
-     - 1.57 : 1
+     - 1.80 : 1
+   * - Partitions and channels of a row: 4 of 120.96, 3 of 12
+     - 519.84 um
+   * - Top logic at each side
+     - 47.0 um
 
-The requirement of an outline near 1.8:1 is therefore not met yet. The plan
-assumed partitions of 32,000 cells, about 140 um wide, which gave 610 x 340 um
-(1.79:1). The partition as synthesized has about 19,000 cells and, at 62%
-utilization, is 120.96 um wide, so the die comes out at 1.57:1. At the same
-height, 1.8:1 needs a width of about 614 um, that is partitions about 141 um
-wide, which at the synthesized area would mean about 53% utilization. The
-planned outline and 62% partition utilization cannot both hold with the
-partition as synthesized. The outline is fixed at RTL freeze.
+The plan assumed partitions of 32,000 cells, about 140 um wide, so that four
+partitions and their channels filled a 610 um wide die. The partition as
+synthesized has about 19,000 cells and is 120.96 um wide at 62% utilization, and
+a die only as wide as the partitions (533.952 um, 1.57:1) left the top too
+little room: its global routes overflowed in the strip and in the middle
+channel (top-level route record). The outline above keeps the 62% partition and
+the required aspect ratio, and gives the difference to the top.
 
 Synthesis of the top gives 57,214 cells with the eight partitions, 18,348 of
 them registers (top-level trial placement, runs 9 and 10), above the 50,000
@@ -960,9 +966,11 @@ its 121 x 140 um from straps fed across its whole area. At 0.7 V the shares are
 The analysis assumes:
 
 * Power enters from a micro-bump array with each rail on a 40 um square grid, the
-  two rails offset by half a pitch, about 110 bumps per rail over the die
-  (estimate).
-* The analysis is fed on the bump pad shapes only.
+  two rails offset by half a pitch: 120 bumps on VDD and 144 on VSS over the die,
+  one at each crossing of the rail's M8 and M9 straps.
+* The analysis is fed on the bump pad shapes only. A pad is taken as 16 um
+  square, and each bump feeds its rail at the crossing and at points 4 and 8 um
+  from it along both straps (``make top-bumps`` writes them for sign-off).
 * M8 and M9 have the extraction rules' resistance.
 * SRAM power is taken at full activity, 4 mW per ``fakeregfile_128x64`` and 6 mW
   per ``fakeram_256x128``, which is 56 mW per partition and 448 mW for the block.

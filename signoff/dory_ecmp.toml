@@ -1,4 +1,4 @@
-include = "signoff/dory_ecmp.limits.toml"
+include = ["signoff/dory_ecmp.limits.toml", "signoff/dory_ecmp.bumps.toml"]
 design = "design.json"
 
 [vars]
@@ -6,7 +6,8 @@ bank_views = "build/bank/views"
 
 [files]
 synth = "build/top/synth/dory_ecmp.v"
-def = "build/top/3_place.def"
+def = "build/top/6_final.def"
+gds = "build/top/flow/results/asap7/dory_ecmp/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

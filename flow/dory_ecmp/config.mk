@@ -16,12 +16,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
 
 # outline
-# The width holds four partitions, three 12 um channels and 7 um at each side. The height holds the
-# 40 um strip, two partitions, the 12 um middle channel and 8 um at the south edge. The partition's
-# size is read from its abstract.
+# The height holds the 40 um strip, two partitions, the 12 um middle channel and 8 um at the south edge.
+# The width is 1.8 times the height, as the outline requires. The four partitions of a row and their
+# three 12 um channels are centered, so the rest, about 47 um at each side, holds top logic. The
+# partition's size is read from its abstract.
 BANK_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BANK_LEF))
-DIE_WIDTH := $(shell echo $(BANK_SIZE) | awk '{ printf "%.3f", int((4 * $$1 + 3 * 12 + 2 * 7) / 0.432 + 0.999) * 0.432 }')
 DIE_HEIGHT := $(shell echo $(BANK_SIZE) | awk '{ printf "%.3f", int((40 + 2 * $$2 + 12 + 8) / 0.27 + 0.999) * 0.27 }')
+DIE_WIDTH := $(shell echo $(DIE_HEIGHT) | awk '{ printf "%.3f", int(1.8 * $$1 / 0.432 + 0.999) * 0.432 }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_WIDTH) | awk '{ printf "%.3f", $$1 - 1.08 }') $(shell echo $(DIE_HEIGHT) | awk '{ printf "%.3f", $$1 - 1.08 }')
 
@@ -60,3 +61,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dory_ecmp/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# global route
+# The middle channel's ends still ask for more horizontal tracks than the global router allows (about
+# 12,000 tracks over, at worst 164%). The route goes on to the detailed router, which leaves its
+# violations to sign-off, so that the top has a GDS and a whole sign-off while the floorplan is open.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# detailed route
+# While the global route overflows, the detailed router stops after eight passes and leaves what is
+# left to sign-off, since its later passes gain little there and take hours. The repair on extracted
+# wires that the partition gets is not run on such a route.
+export DETAILED_ROUTE_END_ITERATION = 8
+
+# final layout, with the partition's own GDS merged in
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = flow/dory_ecmp/final.tcl

@@ -64,3 +64,16 @@ guide reorder [list [expr {$middle - 120}] [expr {$strip_bottom + 5.4}] [expr {$
 # strip, equally near all eight stages.
 guide arbiter [list [expr {$middle - 40}] [expr {$strip_bottom + 16.2}] [expr {$middle + 40}] [expr {$strip_bottom + 24.3}]] \
   [list "u_table_arbiter."]
+
+# table-write issue registers
+# Each column's two issue copies sit in the strip above the east half of its north partition, where
+# both partitions of the column have their table-write pins, so the south copy's wires drop straight
+# down across the north partition to the middle channel.
+foreach inst [$block getInsts] {
+  if {![regexp {^u_bank([0-3])$} [$inst getName] -> column]} continue
+  set box [$inst getBBox]
+  set x0 [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0 + 1.0}]
+  set x1 [expr {[microns [$box xMax]] - 2.5}]
+  set copies [list "u_table_arbiter.g_issue\[$column\]." "u_table_arbiter.g_issue\[[expr {$column + 4}]\]."]
+  guide issue$column [list $x0 [expr {$strip_bottom + 24.3}] $x1 [expr {$strip_bottom + 29.7}]] $copies
+}

@@ -2,7 +2,7 @@ TOP_BUILD := $(BUILD)/top
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_FLOW := $(TOP_BUILD)/flow
 TOP_RESULTS := $(call flow_results,dory_ecmp,$(TOP_FLOW))
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 .PHONY: top top-synth top-floorplan top-place top-check top-check-bad top-paths top-early top-image top-clean
 
@@ -14,6 +14,7 @@ export BANK_LEF := $(TOP_BANK_VIEWS)/ecmp_bank.lef
 export BANK_LIB_SLOW := $(TOP_BANK_VIEWS)/ecmp_bank_slow.lib
 export BANK_LIB_FAST := $(TOP_BANK_VIEWS)/ecmp_bank_fast.lib
 export BANK_VIEWS_DIR := $(abspath $(TOP_BANK_VIEWS))
+export BANK_GDS := $(abspath $(TOP_BANK_VIEWS))/ecmp_bank.gds
 
 # sources, the package first; the partition is a black box bound to its Liberty
 TOP_RTL := rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
@@ -21,7 +22,7 @@ TOP_RTL := rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync
 TOP_SDC := constraints/dory_ecmp/func.sdc
 TOP_SDC_PARTS := $(filter-out $(TOP_SDC) constraints/dory_ecmp/shift.sdc,$(wildcard constraints/dory_ecmp/*.sdc))
 
-$(TOP_SYNTH)/dory_ecmp.v $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_route.odb \
+$(TOP_SYNTH)/dory_ecmp.v $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.odb \
   $(TOP_BUILD)/%.def doc/images/dory_ecmp_placed.png top-paths top-check top-report: THREADS := $(TOP_THREADS)
 
 # synthesis
@@ -47,10 +48,11 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_SYNTH)/dory_ecmp.v $(TOP_SDC) $(TOP_SDC_PARTS)
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/3_place.odb
 
 # clock tree, global route and detailed route
-.PHONY: top-cts top-grt top-route
+.PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_BUILD)/4_cts.def
 top-grt: $(TOP_BUILD)/5_1_grt.def
 top-route: $(TOP_BUILD)/5_route.def
+top-final: $(TOP_BUILD)/6_final.def
 
 # Nearly every register of the top is behind a clock gate. Gates of the smallest size gave their
 # branches 100 ps and more over the rest of the tree, so the top lets layout size them.
@@ -68,8 +70,12 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call top_flow,grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_route.*
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(call top_flow,route)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/dory_ecmp/final.tcl
+	rm -f $(TOP_RESULTS)/6_*
+	$(call top_flow,finish)
 
 $(TOP_BUILD)/%.def: $(TOP_RESULTS)/%.odb
 	$(call write_def,$<,$@)
@@ -138,3 +144,12 @@ TOP_EQ_STAGE ?= $(or $(lastword $(basename $(notdir $(wildcard \
   $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb))))),3_place)
 top-eq: $(TOP_RESULTS)/$(TOP_EQ_STAGE).odb $(TOP_SYNTH)/dory_ecmp.v
 	$(call prove_layout,dory_ecmp,$(TOP_EQ),$<,$(TOP_RTL),$(TOP_SYNTH),$(slow_libs),clk hclk,ecmp_bank,scan_en,scan_out)
+
+# bump feed points for the sign-off drop analysis, written from the floorplan's power grid and committed
+# A bump pad is taken as 16 um square, under which each rail's M8 and M9 straps cross.
+.PHONY: top-bumps
+BUMP_PAD_UM := 16
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb scripts/bump_sources.tcl
+	env LAYOUT_DB=$< BUMP_PAD=$(BUMP_PAD_UM) BUMP_TOML=signoff/dory_ecmp.bumps.toml \
+	  $(call layout_script,scripts/bump_sources.tcl,$(TOP_BUILD)/bumps.log)
+	@tail -2 $(TOP_BUILD)/bumps.log
