@@ -176,9 +176,10 @@ Dory-ECMP specification, except for row 16, which is open.
        hold with the partition as synthesized.
      - medium
      - Resolved at RTL freeze: the partition stays at 62%, and the die is
-       widened to 1.8:1 (613.872 x 341.010 um), which leaves about 47 um at
-       each side for top logic. The top needed that room: as wide as the
-       partitions, its global route overflowed in the strip.
+       widened to 1.8:1 (632.016 x 351.000 um, with a 50 um strip), which
+       leaves about 56 um at each side for top logic. The top needed that room:
+       as wide as the partitions and with a 40 um strip, its global route
+       overflowed in the strip.
      - the partition's synthesis count and the top-level trial placement
        (runs 9 and 10)
    * - 17

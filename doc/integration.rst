@@ -6,7 +6,7 @@ Dory-ECMP is delivered as one hard block, ``dory_ecmp``, which contains eight
 placements of the hardened partition ``ecmp_bank``. The chip carries eight
 blocks, one per ingress pipe. Every pin is on the north edge, where the ingress
 pipeline abuts the block, and the MMU's buffer macros may face the other three
-sides. The die is 613.872 x 341.010 um (1.80:1, 0.2093 mm2), the outline of
+sides. The die is 632.016 x 351.000 um (1.80:1, 0.2218 mm2), the outline of
 the RTL freeze (specification, section Die outline).
 
 Clocks
@@ -237,7 +237,7 @@ views is derated by 10% and remains an estimate.
      - from the runs
    * - Die outline
      - near 1.8:1, fixed at RTL freeze
-     - 613.872 x 341.010 um (1.80:1)
+     - 632.016 x 351.000 um (1.80:1)
    * - Routed north edge against the pin order
      - exact match
      - from the runs

@@ -15,8 +15,8 @@ Placement rules
 pins east of it are each spread at a whole number of M5 tracks (48 nm), the largest that keeps the
 outermost pin of that side at least 10 um from the corner. The outline follows the partition's
 size, so the pitches do too. With the partition's current abstract (120.96 x 140.40 um) the die is
-613.872 x 341.010 um, and the west side's 449 pins are 0.624 um apart and the east side's 369 pins
-0.768 um apart. Every pin is 24 nm wide and 0.3 um deep, and touches the die edge.
+632.016 x 351.000 um, and the west side's 449 pins are 0.672 um apart and the east side's 369 pins
+0.816 um apart. Every pin is 24 nm wide and 0.3 um deep, and touches the die edge.
 
 Bit order
 ---------

@@ -798,10 +798,10 @@ flop shifts. SRAM clocks are not gated, because each SRAM has its own enables.
 Floorplan
 =========
 
-The die is a rectangle of 613.872 x 341.010 um (1.80:1) with its long side
+The die is a rectangle of 632.016 x 351.000 um (1.80:1) with its long side
 north, sized as given under Die outline. The partitions sit in two rows of four, all in R0, with 12 um channels between them. Banks 0 to
 3 form the north row from west to east, and banks 4 to 7 the south row. A strip
-40 um tall along the north edge holds the top logic. Every port is on the north
+50 um tall along the north edge holds the top logic. Every port is on the north
 edge, because the ingress pipeline abuts that edge and the MMU's buffer macros
 face the other three sides. The request lanes and their result lanes sit side by
 side in lane order, following the pin order of the ingress pipeline. The clock
@@ -908,10 +908,10 @@ The partition has 375 pins, all on its 120.96 um north edge. On M5, with a
 Die outline
 -----------
 
-The height holds the 40 um strip, two partitions, the 12 um middle channel and
+The height holds the 50 um strip, two partitions, the 12 um middle channel and
 8 um at the south edge, rounded up to the 0.27 um row. The width is 1.8 times the
 height, rounded up to the 0.432 um grid. The two rows of partitions with their
-12 um channels are centered, which leaves about 47 um at each side for top logic.
+12 um channels are centered, which leaves about 56 um at each side for top logic.
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -919,33 +919,35 @@ height, rounded up to the 0.432 um grid. The two rows of partitions with their
 
    * - Item
      - Size
-   * - Height: strip of 40, 2 partitions of 140.40, middle channel of 12, 8 at
+   * - Height: strip of 50, 2 partitions of 140.40, middle channel of 12, 8 at
        the south edge
-     - 341.010 um
+     - 351.000 um
    * - Width: 1.8 times the height
-     - 613.872 um
+     - 632.016 um
    * - Area
-     - 0.2093 mm2
+     - 0.2218 mm2
    * - Aspect ratio
      - 1.80 : 1
    * - Partitions and channels of a row: 4 of 120.96, 3 of 12
      - 519.84 um
    * - Top logic at each side
-     - 47.0 um
+     - 56.1 um
 
 The plan assumed partitions of 32,000 cells, about 140 um wide, so that four
 partitions and their channels filled a 610 um wide die. The partition as
 synthesized has about 19,000 cells and is 120.96 um wide at 62% utilization, and
 a die only as wide as the partitions (533.952 um, 1.57:1) left the top too
 little room: its global routes overflowed in the strip and in the middle
-channel (top-level route record). The outline above keeps the 62% partition and
-the required aspect ratio, and gives the difference to the top.
+channel (top-level route record). The strip was planned at about 40 um. At 40 um
+and 1.8:1 the global route still overflowed by about 14,000 tracks, and at 50 um
+by about 3,800 (runs 24 and 26 of that record). The outline above keeps the 62%
+partition and the required aspect ratio, and gives the difference to the top.
+Below the strip, the sides hold no logic, since a queue placed there drew its
+stage's registers to the end of the middle channel.
 
-Synthesis of the top gives 57,214 cells with the eight partitions, 18,348 of
-them registers (top-level trial placement, runs 9 and 10), above the 50,000
-that the plan's budgets for the top carry. Placed in the outline above, the top
-fills 50.7% of its standard-cell rows (run 10). The middle channel and the
-channels between partitions hold the south row's bank stages and repeaters.
+Synthesis of the top gives 59,326 cells with the eight partitions (commit
+b592d07), 19,655 of them registers, above the 50,000 that the plan's budgets for
+the top carry.
 
 The north edge carries 819 pins, about 7% of its M5 tracks. The south row's bank
 buses, about 240 wires per bank, cross the north row on M7 and take about 13% of

@@ -62,15 +62,27 @@ foreach north {0 1 2 3} {
   if {$gap > $channel_limit} { fail "channel between u_bank$north and u_bank$south is [microns $gap] um, more than 12 um" }
 }
 
-# strip of top logic along the north edge, about 40 um tall
+# strip of top logic along the north edge, as tall as the flow's setting within one row
+set planned_strip ""
+if {[info exists ::env(FLOW_CONFIG)]} {
+  set file [open $::env(FLOW_CONFIG)]
+  foreach line [split [read $file] \n] {
+    regexp {^\s*export\s+STRIP_HEIGHT\s*=\s*([0-9.]+)} $line -> planned_strip
+  }
+  close $file
+}
 set north_row_top ""
 foreach bank {0 1 2 3} {
   if {[dict exists $banks $bank]} { set north_row_top [[[dict get $banks $bank] getBBox] yMax] }
 }
-if {$north_row_top ne ""} {
+if {$planned_strip eq ""} {
+  fail "the flow's settings give no STRIP_HEIGHT"
+} elseif {$north_row_top ne ""} {
   set strip [expr {[$die yMax] - $north_row_top}]
   puts "strip [microns $strip] um"
-  if {$strip < 36 * $dbu || $strip > 44 * $dbu} { fail "the strip above the north row is [microns $strip] um, planned 40 um" }
+  if {abs($strip - $planned_strip * $dbu) > 0.27 * $dbu} {
+    fail "the strip above the north row is [microns $strip] um, planned $planned_strip um"
+  }
 }
 
 # macros inside the core and apart

@@ -16,12 +16,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
 
 # outline
-# The height holds the 40 um strip, two partitions, the 12 um middle channel and 8 um at the south edge.
-# The width is 1.8 times the height, as the outline requires. The four partitions of a row and their
-# three 12 um channels are centered, so the rest, about 47 um at each side, holds top logic. The
-# partition's size is read from its abstract.
+# The height holds the 50 um strip, two partitions, the 12 um middle channel and 8 um at the south edge.
+# The strip was planned at about 40 um, but the top's global route then overflowed in it and at the
+# middle channel's ends; at 50 um the overflow fell to a third. The width is 1.8 times the height, as the
+# outline requires. The four partitions of a row and their three 12 um channels are centered, so the
+# rest, about 56 um at each side, holds top logic. The partition's size is read from its abstract.
 BANK_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BANK_LEF))
-DIE_HEIGHT := $(shell echo $(BANK_SIZE) | awk '{ printf "%.3f", int((40 + 2 * $$2 + 12 + 8) / 0.27 + 0.999) * 0.27 }')
+export STRIP_HEIGHT = 50
+DIE_HEIGHT := $(shell echo $(BANK_SIZE) | awk -v strip=$(STRIP_HEIGHT) '{ printf "%.3f", int((strip + 2 * $$2 + 12 + 8) / 0.27 + 0.999) * 0.27 }')
 DIE_WIDTH := $(shell echo $(DIE_HEIGHT) | awk '{ printf "%.3f", int(1.8 * $$1 / 0.432 + 0.999) * 0.432 }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo $(DIE_WIDTH) | awk '{ printf "%.3f", $$1 - 1.08 }') $(shell echo $(DIE_HEIGHT) | awk '{ printf "%.3f", $$1 - 1.08 }')

@@ -4,9 +4,9 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
-# Banks 0 to 3 form the north row, west to east, under the 40 um strip, and banks 4 to 7 the south row
+# Banks 0 to 3 form the north row, west to east, under the strip, and banks 4 to 7 the south row
 # below them across the 12 um middle channel. All sit in R0 with their pins facing north.
-set strip 40.0
+set strip $::env(STRIP_HEIGHT)
 set channel 12.0
 set banks {}
 foreach inst [$block getInsts] {

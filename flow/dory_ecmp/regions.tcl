@@ -77,3 +77,23 @@ foreach inst [$block getInsts] {
   set copies [list "u_table_arbiter.g_issue\[$column\]." "u_table_arbiter.g_issue\[[expr {$column + 4}]\]."]
   guide issue$column [list $x0 [expr {$strip_bottom + 24.3}] $x1 [expr {$strip_bottom + 29.7}]] $copies
 }
+
+# sides of the die below the strip
+# They hold no cells but taps. A south-row queue placed there, at the height of the middle channel,
+# drew its stage's request registers to the channel's end, far from their partition pins, and the
+# channel's end then ran out of horizontal tracks. The blockages are soft, since the taps and end caps
+# stand in them already.
+set west_edge ""
+set east_edge ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ecmp_bank"} continue
+  set box [$inst getBBox]
+  if {$west_edge eq "" || [$box xMin] < $west_edge} { set west_edge [$box xMin] }
+  if {$east_edge eq "" || [$box xMax] > $east_edge} { set east_edge [$box xMax] }
+}
+set strip_floor [expr {round(($strip_bottom - $halo) * $dbu)}]
+foreach box [list [list [$die xMin] [$die yMin] $west_edge $strip_floor] [list $east_edge [$die yMin] [$die xMax] $strip_floor]] {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+puts [format "side blockages below %.1f um" [microns $strip_floor]]
