@@ -2,7 +2,8 @@ TOP_BUILD := $(BUILD)/top
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_FLOW := $(TOP_BUILD)/flow
 TOP_RESULTS := $(call flow_results,dory_ecmp,$(TOP_FLOW))
-TOP_THREADS := 8
+TOP_THREADS := 4
+TOP_ROUTE_THREADS := 8
 
 .PHONY: top top-synth top-floorplan top-place top-check top-check-bad top-paths top-early top-image top-clean
 
@@ -22,8 +23,10 @@ TOP_RTL := rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync
 TOP_SDC := constraints/dory_ecmp/func.sdc
 TOP_SDC_PARTS := $(filter-out $(TOP_SDC) constraints/dory_ecmp/shift.sdc,$(wildcard constraints/dory_ecmp/*.sdc))
 
-$(TOP_SYNTH)/dory_ecmp.v $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.odb \
+$(TOP_SYNTH)/dory_ecmp.v $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/5_1_grt.odb \
   $(TOP_BUILD)/%.def doc/images/dory_ecmp_placed.png top-paths top-check top-report: THREADS := $(TOP_THREADS)
+# Detailed routing is most of the top's run time, so it takes more threads than the stages before it.
+$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_final.odb: THREADS := $(TOP_ROUTE_THREADS)
 
 # synthesis
 top-synth: $(TOP_SYNTH)/dory_ecmp.v
