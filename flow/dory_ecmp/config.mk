@@ -65,16 +65,14 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # global route
-# The middle channel's ends still ask for more horizontal tracks than the global router allows (about
-# 12,000 tracks over, at worst 164%). The route goes on to the detailed router, which leaves its
-# violations to sign-off, so that the top has a GDS and a whole sign-off while the floorplan is open.
+# The middle channel's ends still ask for more horizontal tracks than the global router allows (3,839
+# tracks over, at worst 127%). The route goes on to the detailed router, which resolves most of it and
+# leaves the rest to sign-off, so that the top has a GDS and a whole sign-off while this is open.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # detailed route
-# While the global route overflows, the detailed router stops after eight passes and leaves what is
-# left to sign-off, since its later passes gain little there and take hours. The repair on extracted
-# wires that the partition gets is not run on such a route.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The repair on extracted wires that the partition gets is not run on the top while its global route
+# overflows.
 
 # final layout, with the partition's own GDS merged in
 export ADDITIONAL_GDS = $(BANK_GDS)
