@@ -20,7 +20,16 @@ top timing, run r7         7074367   placed       0 (+15.5)  0          +19.8 (i
 top placed, check run      41ef41d   placed       0 (+18.1)  0          not read       not run          not run   66,625 cells placed     dory_ecmp_trial
 top clock tree, run 8      af66797   clock tree   -45.5      -103       +5.2           not run          not run   hold buffers 4.2%       dory_ecmp_cts
 top global route, run 8    af66797   global route -641.4     -64,964    -176.0         9,764 tracks     not run   hold buffers 5.9%       dory_ecmp_cts
+top, run 11, 1.8:1         c4655c9   global route -40.1 pl.  n/a        n/a            11,781 tracks    not run   n/a                     dory_ecmp_route
+top, run 24, 40 um strip   b592d07   route, 8 it. -93.8 tree -8,019     n/a            14,871 tracks    317,496   n/a                     dory_ecmp_route
+top, run 26, 50 um strip   54f644e   global route -33.4 tree -1,026     +5.4 tree      3,839 tracks     n/a       n/a                     dory_ecmp_route
+top, run 27, rebuilt 26    56e2439   GDS          -210.7     -13,280    -40.1          3,839 tracks     0 router  15,023 um2              dory_ecmp_route
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
+
+Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
+settings that their record gives; run 24 was stopped after six detailed-route passes. Run 27 is the
+committed state of 56e2439, from synthesis to GDS, and its timing is flat across both levels with
+extracted parasitics.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).

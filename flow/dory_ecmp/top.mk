@@ -130,6 +130,16 @@ doc/images/dory_ecmp_placed.png: $(TOP_BUILD)/3_place.def flow/dory_ecmp/image.t
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/dory_ecmp/image.tcl > $(TOP_BUILD)/image.log 2>&1
 	magick $(TOP_BUILD)/placed_full.png -resize 50% -colors 64 $@
 
+# picture of the routed top, its signal wires included, drawn as the placed one
+.PHONY: top-routed-image
+top-routed-image: doc/images/dory_ecmp_routed.png
+
+doc/images/dory_ecmp_routed.png: $(TOP_BUILD)/6_final.def flow/dory_ecmp/image.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(TOP_BUILD)/routed_full.png \
+	  LAYOUT_LEFS='$(ASAP7)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(BANK_LEF)' \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/dory_ecmp/image.tcl > $(TOP_BUILD)/routed_image.log 2>&1
+	magick $(TOP_BUILD)/routed_full.png -resize 50% -colors 64 $@
+
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_FLOW)
 
