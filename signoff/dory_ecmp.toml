@@ -62,6 +62,19 @@ scheme = "qualified"
 from = ["u_bridge.send_write", "u_bridge.send_addr", "u_bridge.send_wdata", "u_bridge.send_word", "u_bridge.reply"]
 reason = "held by the sender from before its request edge until the acknowledge returns, and taken only under the synchronized handshake"
 
+# inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hsize", "hprot", "hmastlock"]
+reason = "the AHB-Lite slave takes 32-bit accesses only and ignores haddr[1:0], hsize, hburst, hprot and hmastlock, as the interface specifies; it treats SEQ like NONSEQ and BUSY like IDLE, so htrans[0] is not read"
+
+# scan inputs in mission mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "a scan input reaches the partitions' scan flops only through their scan-in pins, which mission mode leaves unselected with scan_en held low"
+
 # coverage
 [[coverage.exclude]]
 module = "dory_core_regs"
