@@ -60,7 +60,8 @@ What failed, and what follows:
 * ir: the M7 straps between the bumps' grid and the partitions' straps are too thin for the
   partitions' current. Open.
 * levels: the partition's report was older than the top RTL's last change (the ingress), so the
-  partition's whole run was repeated on the current RTL.
+  partition's whole run was repeated on commit 3be4ec5 (SIGNOFF PASS, 28 checks), after which
+  ``--only levels`` passes.
 * record: the top has no row in ``runs/signoff.csv``; it is recorded once the top passes.
 
 The flat checks of the project on the same layout are in the route record: flat setup -210.7 ps

@@ -114,3 +114,7 @@ faults not applicable::
 Coverage reached 100% of lines and branches, and mutants 96.7% (29 of 30) in the draw over all modules
 and 90% in control logic. The figures lie within the record check's 2% of ``runs/signoff.csv``, which
 was not renewed.
+
+The whole run was repeated on commit 3be4ec5, after the top's ingress changed, so that the top's
+levels check reads a partition report on the current RTL. It ended in SIGNOFF PASS with the same 28
+checks and the record within its 2%.
