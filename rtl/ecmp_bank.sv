@@ -384,7 +384,20 @@ module ecmp_bank
     .stat_parity_error  (stat_parity_error)
   );
 
-  tbl_and_req_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertion only, with no load in the netlist. Set once rst_n has been low at four edges in a row,
+  // which only a reset gives, since a random start state lasts at most three edges through the reset's
+  // stages. Until then the assertion does not judge.
+  logic [3:0] low_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    low_edges <= {low_edges[2:0], !rst_n};
+    if (&low_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  tbl_and_req_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
     !(req_valid && tbl_valid));
 
 endmodule

@@ -269,7 +269,20 @@ module ecmp_bank_decide
     .q      (read_word)
   );
 
-  one_hit_way: assert property (@(posedge clk) disable iff (running !== 1'b1)
+  // Assertion only, with no load in the netlist. Set once running has been low at four edges in a row,
+  // which only a reset gives, since a random start state lasts at most three edges through the reset's
+  // stages. Until then the assertion does not judge.
+  logic [3:0] low_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    low_edges <= {low_edges[2:0], !running};
+    if (&low_edges) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_hit_way: assert property (@(posedge clk) disable iff (running !== 1'b1 || reset_seen !== 1'b1)
     check_lookup |-> $onehot0(hit));
 
 endmodule
