@@ -19,6 +19,21 @@ module reset_sync (
     end
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : released;
+  // Test bypass as kit cells, so that synthesis cannot merge it into the logic of the reset's loads. Merged,
+  // it left the raw reset on a redundant term there, which mission mode's case analysis does not block.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(scan_mode),
+    .A2(rst_in_n),
+    .B1(scan_mode_n),
+    .B2(released),
+    .Y (rst_out_n)
+  );
 
 endmodule

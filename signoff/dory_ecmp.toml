@@ -45,12 +45,6 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in test, and the tester keeps both resets released while it shifts"
-
 # ahb bridge
 [[crossing]]
 scheme = "synchroniser"

@@ -6,8 +6,8 @@ X_CHECK_TOP := x_after_reset
 X_CHECK_BAD_CASE := tests/cases/x_check_bad
 PYTHON ?= python3
 
-# the kit's model of the clock gate cell, and the memory models of both levels
-X_CHECK_CELLS = $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+# the kit's models of the cells in the RTL (clock gate, reset bypass), and the memory models of both levels
+X_CHECK_CELLS = $(wildcard $(addprefix $(ASAP7)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_*.v AO_RVT_*.v INVBUF_RVT_*.v))
 X_CHECK_MEMORIES = $(foreach macro,$(SRAM_MACROS),sim/$(macro).v)
 
 # $(call x_check_files,RTL_FOLDER,FILE_LIST): the top's sources in the order of design.json, read from RTL_FOLDER
@@ -21,7 +21,7 @@ x_check_run = $(call simulate,$(1)/files.f,$(X_CHECK_TOP),1,$(1)/run.log)
 
 # four-state run of the top from power-up: every control output known from the end of the shortest legal reset
 x-check:
-	@test -n "$(X_CHECK_CELLS)" || { echo "no cell model of the clock gate in $(ASAP7)/verilog/stdcell"; false; }
+	@test $(words $(X_CHECK_CELLS)) -eq 3 || { echo "cell models missing in $(ASAP7)/verilog/stdcell: $(X_CHECK_CELLS)"; false; }
 	rm -rf $(X_CHECK_BUILD)/rtl && mkdir -p $(X_CHECK_BUILD)/rtl
 	$(call x_check_files,rtl,$(X_CHECK_BUILD)/rtl/files.f)
 	$(call x_check_run,$(X_CHECK_BUILD)/rtl) || { tail -20 $(X_CHECK_BUILD)/rtl/run.log; false; }
@@ -30,7 +30,7 @@ x-check:
 
 # A copy of the RTL with one register's reset taken out must fail the same check on that output.
 x-check-bad:
-	@test -n "$(X_CHECK_CELLS)" || { echo "no cell model of the clock gate in $(ASAP7)/verilog/stdcell"; false; }
+	@test $(words $(X_CHECK_CELLS)) -eq 3 || { echo "cell models missing in $(ASAP7)/verilog/stdcell: $(X_CHECK_CELLS)"; false; }
 	rm -rf $(X_CHECK_BUILD)/bad && mkdir -p $(X_CHECK_BUILD)/bad
 	cp -r rtl $(X_CHECK_BUILD)/bad/rtl
 	for script in $(X_CHECK_BAD_CASE)/*.sed; do \
