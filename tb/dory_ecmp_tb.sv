@@ -12,6 +12,9 @@ module dory_ecmp_tb;
   localparam int TICK_CYCLES = 1024;
   localparam int TICK_DELAY_MAX = 16;
   localparam int INIT_CYCLES = 128;
+  // fabric cycles from a down event to the AHB write that races its rewrite: offsets 13 to 16 grant
+  // that write before the rewrite and at the first open slots after it
+  localparam int REWRITE_RACE_HCLK = 13;
 
   // register map
   localparam logic [11:0] BUCKET_DATA0 = 12'h000;
@@ -1561,18 +1564,85 @@ module dory_ecmp_tb;
       end
   endtask
 
+  // the first rewrite after a core reset, with an AHB bucket write granted just before or just after
+  // it: either way a rewrite has landed, so the latency reads 4. Group 0 is reloaded with eight
+  // writes, which keeps the count of bucket writes since the reset a multiple of four, and the pass
+  // reaches group 0 first.
+  task automatic rewrite_after_reset();
+    localparam logic [15:0] X = 16'h0B5D;
+    logic [127:0] words[8];
+    for (int w = 0; w < 8; w++)
+      for (int j = 0; j < 8; j++)
+        words[w][16*j +: 16] = w == 0 && j == 5 ? X : 16'h0B00 + 16'(8 * w + j);
+
+    for (int k = 0; k < 4; k++) begin
+      logic [127:0] value;
+      logic [31:0] status;
+      int n;
+      core_reset();
+      wait_core_ready();
+      write_reg(STATUS, 32'h2);
+      for (int w = 0; w < 8; w++)
+        write_word({7'd0, 3'(w)}, words[w]);
+      stage_word(uniform_word(16'h0B40));
+
+      fork
+        down_event(X);
+        begin
+          repeat (REWRITE_RACE_HCLK + k) @(negedge hclk);
+          write_word({7'd1, 3'd0}, uniform_word(16'h0B40));
+        end
+      join
+
+      n = 0;
+      do begin
+        read_word(10'd0, value);
+        n++;
+      end while (value === words[0] && n < 8);
+      if (value !== model.word_now(10'd0))
+        fail($sformatf("word 000 read %032h after its rewrite (offset %0d), expected %032h", value, k,
+                       model.word_now(10'd0)));
+      model.words[0].adopt(value, cycle);
+      read_reg(CORE_STATUS, status);
+      if (status[31:24] !== 8'd4)
+        fail($sformatf("CORE_STATUS.rewrite_latency_max is %0d after the first rewrite since a core reset (offset %0d)",
+                       status[31:24], k));
+    end
+
+    core_reset();
+    wait_core_ready();
+    write_reg(STATUS, 32'h2);
+  endtask
+
   // register map, reset values, the ERROR rule and a full down list
   task automatic test_ahb_regs();
     logic [31:0] data;
     bit error;
     bit aborted;
+    ahb_request_t sweep[$];
+    ahb_response_t responses[$];
     expect_reg(STATUS, 32'h1);
     for (int i = 0; i < 4; i++)
       expect_reg(BUCKET_DATA0 + 12'(4 * i), 32'h0);
+
+    // bucket writes with the list empty start no pass, so no rewrite latency is recorded
+    for (int w = 0; w < 4; w++)
+      write_word({7'd3, 3'(w)}, uniform_word(16'h0303));
     expect_reg(CORE_STATUS, 32'h0);
     expect_reg(PARITY_ERRORS, 32'h0);
-    for (int g = 0; g < 128; g += 9)
-      expect_reg(GAP0 + 12'(4 * g), 32'h0000_FFFF);
+
+    // gap table: an even gap in each block of sixteen rows, and every row read back
+    for (int h = 0; h < 8; h++)
+      set_gap(7'(16 * h + 5), 16'h2468 + 16'(h * 16'h1112));
+    for (int g = 0; g < 128; g++)
+      sweep.push_back(request_of(0, GAP0 + 12'(4 * g), 0));
+    ahb_chain(sweep, responses);
+    if (responses.size() != 128)
+      fail($sformatf("a sweep of 128 gap reads gave %0d responses", responses.size()));
+    foreach (responses[g])
+      if (responses[g].error || responses[g].data !== {16'd0, model.gap[g]})
+        fail($sformatf("GAP[%0d] read %08h (%s), expected %08h", g, responses[g].data,
+                       responses[g].error ? "ERROR" : "OKAY", {16'd0, model.gap[g]}));
     for (int i = 0; i < DOWN_ENTRIES; i += 5)
       expect_reg(DOWN_ENTRY0 + 12'(4 * i), 32'h0);
 
@@ -1916,6 +1986,46 @@ module dory_ecmp_tb;
       check_word({groups[1], 3'(w)});
   endtask
 
+  // expiry at an age of exactly one tick, with every lane reading every block of sixteen gap rows:
+  // a gap of 0 has run out and a gap of 1 has not
+  task automatic gap_edges();
+    flow_t flows[4][8][2];
+    int first_tick;
+
+    for (int h = 0; h < 8; h++)
+      for (int p = 0; p < 2; p++) begin
+        logic [6:0] group;
+        group = 7'(16 * h + 3 + p);
+        set_gap(group, 16'(p));
+        write_word({group, 3'd0}, uniform_word(16'h3C01));
+        for (int i = 0; i < 4; i++) begin
+          int n;
+          n = 16 * i + 2 * h + p;
+          flows[i][h][p] = flow_in(n % 8, 116 + n / 8, {3'd0, 3'(below(8))}, group);
+        end
+      end
+
+    wait_mid_tick();
+    first_tick = tick_now();
+    for (int h = 0; h < 8; h++)
+      for (int p = 0; p < 2; p++)
+        offer(beat_of(flows[0][h][p], flows[1][h][p], flows[2][h][p], flows[3][h][p], 4'hF));
+    drain();
+
+    // another next hop, so that an expired flow moves
+    for (int h = 0; h < 8; h++)
+      for (int p = 0; p < 2; p++)
+        write_word({7'(16 * h + 3 + p), 3'd0}, uniform_word(16'h3D01));
+
+    wait_mid_tick();
+    if (tick_now() != first_tick + 1)
+      fail($sformatf("bench: the gap cases came back %0d ticks later, not one", tick_now() - first_tick));
+    for (int h = 0; h < 8; h++)
+      for (int p = 0; p < 2; p++)
+        offer(beat_of(flows[0][h][p], flows[1][h][p], flows[2][h][p], flows[3][h][p], 4'hF));
+    drain();
+  endtask
+
   // victim choice and expiry in full sets of bank 0, with the ages a tick apart
   task automatic test_victims();
     localparam logic [6:0] GROUP = 7'd40;
@@ -1930,6 +2040,7 @@ module dory_ecmp_tb;
     flow_t spare[2];
     flow_t aging[$];
     int fill_tick;
+    int resume_tick;
 
     load_group(GROUP, 16'h3180, 5);
     load_group(LOW_GROUP, 16'h3380, 3);
@@ -2024,7 +2135,10 @@ module dory_ecmp_tb;
       check_word({LOW_GROUP, 3'(w)});
 
     // four ticks on, every flow but those of the long gap has outlived its gap
-    core_cycles(4 * TICK_CYCLES);
+    resume_tick = tick_now() + 4;
+    gap_edges();
+    while (tick_now() < resume_tick)
+      @(negedge clk);
     wait_mid_tick();
     touch_all(all);
     touch_all(aging);
@@ -2388,6 +2502,7 @@ module dory_ecmp_tb;
       "resets_core": begin
         test_core_reset();
         test_bridge_reset(0, 0);
+        rewrite_after_reset();
       end
       "resets_fabric": begin
         test_fabric_reset();
