@@ -11,11 +11,14 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # upper mesh over the whole die
-# M8 and M9 put each rail on the 40 um bump grid, the two rails half a pitch apart. M7 is kept to
-# narrow pairs, since the south row's stage wires cross the north row on it.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 10
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset 10
+# The partitions draw about 200 mA each through their M6 straps, so M8 and M9 are a dense mesh that the
+# bumps feed directly: each rail every 8 um on both layers, the rails 4 um apart. A bump of each rail then
+# stands on every fifth strap crossing, which keeps the bumps on their 40 um grid half a pitch apart. M7
+# joins the partitions' straps at 5.4 um per pair and leaves the rest of the layer to the south row's
+# stage wires, which cross the north row on it.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8 -offset 2
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8 -offset 2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -159,10 +159,11 @@ top-eq: $(TOP_RESULTS)/$(TOP_EQ_STAGE).odb $(TOP_SYNTH)/dory_ecmp.v
 	$(call prove_layout,dory_ecmp,$(TOP_EQ),$<,$(TOP_RTL),$(TOP_SYNTH),$(slow_libs),clk hclk,ecmp_bank,scan_en,scan_out)
 
 # bump feed points for the sign-off drop analysis, written from the floorplan's power grid and committed
-# A bump pad is taken as 16 um square, under which each rail's M8 and M9 straps cross.
+# Each rail has a bump on a 40 um grid, and a bump pad is taken as 16 um square.
 .PHONY: top-bumps
+BUMP_PITCH_UM := 40
 BUMP_PAD_UM := 16
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb scripts/bump_sources.tcl
-	env LAYOUT_DB=$< BUMP_PAD=$(BUMP_PAD_UM) BUMP_TOML=signoff/dory_ecmp.bumps.toml \
+	env LAYOUT_DB=$< BUMP_PITCH=$(BUMP_PITCH_UM) BUMP_PAD=$(BUMP_PAD_UM) BUMP_TOML=signoff/dory_ecmp.bumps.toml \
 	  $(call layout_script,scripts/bump_sources.tcl,$(TOP_BUILD)/bumps.log)
 	@tail -2 $(TOP_BUILD)/bumps.log
