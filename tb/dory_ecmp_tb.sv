@@ -15,6 +15,9 @@ module dory_ecmp_tb;
   // fabric cycles from a down event to the AHB write that races its rewrite: offsets 13 to 16 grant
   // that write before the rewrite and at the first open slots after it
   localparam int REWRITE_RACE_HCLK = 13;
+  // cycles from the first event of a burst to the result beat that shows the reserved edge due
+  // in it: the edge then falls in the middle of the burst's copy writes
+  localparam int RESERVE_LEAD = 35;
 
   // register map
   localparam logic [11:0] BUCKET_DATA0 = 12'h000;
@@ -2165,13 +2168,42 @@ module dory_ecmp_tb;
     drain();
   endtask
 
+  // the list refilled in four bursts of eight events, each around a due reserved edge, so that the
+  // arbiter grants copy writes at the full rate when the edge falls due. The first launch-free edge
+  // of the run is a reserved edge and sets the period. Each burst starts one cycle later against the
+  // period, so that the due edge meets a different slot of the train of copy writes.
+  task automatic refill_around_reserves(input logic [15:0] hops[DOWN_ENTRIES], output longint due[4]);
+    longint first_reserve;
+    int n;
+    n = 8;
+    first_reserve = -1;
+    while (first_reserve < 0) begin
+      @(negedge clk);
+      while (n < probe_cycles.size() && first_reserve < 0) begin
+        if (probe_cycles[n] - probe_cycles[n - 1] > 4)
+          first_reserve = probe_cycles[n];
+        n++;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      due[k] = first_reserve + 256 * (k + 1);
+      while (cycle < due[k] - RESERVE_LEAD + k)
+        @(negedge clk);
+      for (int i = 0; i < DOWN_ENTRIES / 4; i++)
+        down_event(hops[DOWN_ENTRIES / 4 * k + i]);
+    end
+  endtask
+
   // four lanes a beat to one bank keep its queue full, so the bank issues at every edge that is not
   // launch-free: with at most one such edge in any four, twelve lookups take at most sixteen cycles,
-  // and without table writes exactly one edge in 256 is launch-free
+  // and besides the table writes exactly one edge in 256 is launch-free, also when the reserved edge
+  // falls due among copy writes at the full rate
   task automatic test_one_bank();
     localparam logic [6:0] GROUP = 7'd6;
     localparam logic [15:0] GONE = 16'h0C7F;
     flow_t pool[$];
+    logic [15:0] hops[DOWN_ENTRIES];
+    longint reserve_due[4];
     longint span;
     int lookups;
     load_group(GROUP, 16'h0C61, 6);
@@ -2187,17 +2219,12 @@ module dory_ecmp_tb;
         fail($sformatf("bank %0d alone: twelve lookups took %0d cycles", b, span));
     end
 
-    // reserved edges in a long run to bank 7
-    probe_traffic(pool, 660);
-    lookups = 4 * 640;
-    span = probe_cycles[650] - probe_cycles[10];
-    $display("bank 7 alone: %0d lookups in %0d cycles", lookups, span);
-    if (span < lookups + lookups / 256 - 1 || span > lookups + lookups / 256 + 2)
-      fail($sformatf("bank 7 alone: %0d lookups in %0d cycles, against one reserved edge in 256", lookups, span));
-    if (widest_span() > 16)
-      fail($sformatf("bank 7 alone: twelve lookups took %0d cycles", widest_span()));
-
-    // a pass that rewrites every word of four groups while bank 7 is kept full
+    // a pass that rewrites every word of four groups while bank 7 is kept full. The list is filled
+    // along with it, so that the pass also clears those next hops from the words the bench never
+    // loaded, and the passes of the refill below write no word.
+    hops[0] = GONE;
+    for (int i = 1; i < DOWN_ENTRIES; i++)
+      hops[i] = 16'h0E40 + 16'(i);
     for (int g = 8; g < 12; g++)
       for (int w = 0; w < 8; w++) begin
         logic [127:0] value;
@@ -2209,7 +2236,8 @@ module dory_ecmp_tb;
     probing = 1;
     push_traffic(pool, 320, 0);
     core_cycles(100);
-    down_event(GONE);
+    foreach (hops[i])
+      down_event(hops[i]);
     wait_offers();
     probing = 0;
     drain();
@@ -2222,6 +2250,56 @@ module dory_ecmp_tb;
     for (int g = 8; g < 12; g++)
       for (int w = 0; w < 8; w++)
         check_word({7'(g), 3'(w)});
+
+    // reserved edges in a long run to bank 7, after a core reset has emptied the list
+    core_reset();
+    wait_core_ready();
+    write_reg(STATUS, 32'h2);
+    probe_cycles.delete();
+    probing = 1;
+    push_traffic(pool, 580, 0);
+    fork
+      begin
+        wait_offers();
+        probing = 0;
+        drain();
+      end
+      refill_around_reserves(hops, reserve_due);
+    join
+    lookups = 4 * 560;
+    span = probe_cycles[570] - probe_cycles[10];
+    $display("bank 7 alone: %0d lookups and %0d copy writes in %0d cycles", lookups, DOWN_ENTRIES, span);
+    if (span < lookups + lookups / 256 + DOWN_ENTRIES - 1 || span > lookups + lookups / 256 + DOWN_ENTRIES + 2)
+      fail($sformatf("bank 7 alone: %0d lookups and %0d copy writes in %0d cycles, against one reserved edge in 256",
+                     lookups, DOWN_ENTRIES, span));
+    if (widest_span() > 16)
+      fail($sformatf("bank 7 alone: twelve lookups took %0d cycles", widest_span()));
+
+    // each burst window holds its eight copy writes and exactly one reserved edge
+    foreach (reserve_due[k]) begin
+      int first;
+      int last;
+      longint lost;
+      first = -1;
+      last = -1;
+      foreach (probe_cycles[n]) begin
+        if (first < 0 && probe_cycles[n] >= reserve_due[k] - 100)
+          first = n;
+        if (probe_cycles[n] <= reserve_due[k] + 100)
+          last = n;
+      end
+      if (first < 0 || last <= first) begin
+        fail($sformatf("bench: the long run to bank 7 ended before burst %0d", k));
+        continue;
+      end
+      lost = probe_cycles[last] - probe_cycles[first] - 4 * (last - first);
+      if (verbose)
+        $display("cycle %0d: burst %0d around the reserved edge due at %0d, %0d launch-free edges", cycle, k,
+                 reserve_due[k], lost);
+      if (lost != DOWN_ENTRIES / 4 + 1)
+        fail($sformatf("bank 7: %0d launch-free edges around the reserved edge due at %0d, expected %0d",
+                       lost, reserve_due[k], DOWN_ENTRIES / 4 + 1));
+    end
   endtask
 
   // the lookup rule's ring order for every own bucket and every run of down buckets in every bank,
