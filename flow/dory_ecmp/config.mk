@@ -55,10 +55,9 @@ export POST_DETAIL_PLACE_TCL = flow/dory_ecmp/legalized.tcl
 # wire estimates, with clock wires on M5
 export LAYER_PARASITICS_FILE = flow/dory_ecmp/wire_rc.tcl
 
-# clock tree: the register tree by the tree builder, the partitions on a trunk of their own, port
-# budgets read again once both exist
+# clock tree: the register tree by the tree builder, the partitions and the bank stages on a trunk of
+# their own, port budgets read again once all exist
 export PRE_CTS_TCL = flow/dory_ecmp/partition_clocks.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/dory_ecmp/cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -70,9 +69,11 @@ export SETUP_SLACK_MARGIN = 0
 # leaves the rest to sign-off, so that the top has a GDS and a whole sign-off while this is open.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# detailed route
-# The repair on extracted wires that the partition gets is not run on the top while its global route
-# overflows.
+# detailed route: timing, hold and slew repaired again on extracted wires. The hold margin covers the
+# 10.3 ps by which sign-off read hold at the fast corner below the repair's own figure on run 28's
+# routed top, which is more than the 6 ps by which flat timing reads a partition's port registers worse
+# than its timing view does.
+export ROUTED_HOLD_MARGIN = 12
 
 # final layout, with the partition's own GDS merged in
 export ADDITIONAL_GDS = $(BANK_GDS)

@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::trunk_cell BUFx16f_ASAP7_75t_L
+# Trunk and pad buffers are RVT, as are most buffers of the register trees, the partitions' included.
+# With LVT the trunk was 1.5 times slower at the slow corner than at the fast one and the trees 1.8
+# times, so a trunk aligned at the slow corner came 50 ps late at the fast one.
+set ::trunk_cell BUFx16f_ASAP7_75t_R
 set ::trunk_insts {}
 set ::trunk_nets {}
 
@@ -83,12 +86,41 @@ foreach half {west east} pair {{0 1} {2 3}} {
       set pin_net [trunk_buffer clock_trunk_pin$bank $branch $pin_x [expr {$pin_y + $pin_gap}]]
       $iterm connect $pin_net
       set group [$block findGroup stage$bank]
-      if {$group ne "NULL"} { $group addInst [lindex $::trunk_insts end] }
+      $group addInst [lindex $::trunk_insts end]
+      dict set branches $bank $branch
     }
   }
 }
 global_connect
 set_net_routing -layers M6-M7 [get_nets [lmap net $::trunk_nets { $net getName }]]
+
+# Each bank's stages hang on a tap beside its partition's clock pin, fed from the same branch, so that
+# stages and partition follow each other at every corner. The tree below the taps and the stages'
+# clock gates is built here, since the tree builder above did not see them.
+# The stages' clock gates come from synthesis at the smallest size, which the tree builder above sized
+# up for the strip's gates only. They get the size that it chose there.
+set stage_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set stage_nets {}
+foreach bank [lsort -integer [dict keys $pins]] {
+  lassign [dict get $pins $bank] iterm pin_x pin_y
+  set tap_net [trunk_buffer clock_stage_tap$bank [dict get $branches $bank] [expr {$pin_x + 4.0}] [expr {$pin_y + $pin_gap}]]
+  [$block findGroup stage$bank] addInst [lindex $::trunk_insts end]
+  lappend stage_nets [$tap_net getName]
+  foreach sink [dict get $::stage_sinks $bank] {
+    lassign $sink name mterm
+    [[$block findInst $name] findITerm $mterm] connect $tap_net
+  }
+  foreach inst [[$block findGroup stage$bank] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    $inst swapMaster $stage_gate
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend stage_nets [$gated getName] }
+  }
+}
+puts "clock trunk: [llength $stage_nets] stage clock nets"
+# Leaves of up to 60 um under the table-write gates gave their registers 73 ps of clock slew at the
+# typical corner, over the 60 ps limit, so the stage leaves are kept to 30 um.
+clock_tree_synthesis -clk_nets $stage_nets {*}$::env(CTS_ARGS) -sink_clustering_max_diameter 30
 detailed_placement
 estimate_parasitics -placement
 puts "clock trunk: [llength $::trunk_insts] buffers"
@@ -103,20 +135,33 @@ foreach corner $::env(CORNERS) {
   close $file
 }
 
-# The top's stages meet the partitions' port registers, so the top's tree is aligned with them at the
-# corner that repair times: the register tree or the trunk gets pad buffers at the root, whichever is
-# early, until the two are within 6 ps or change places.
+# The top's registers meet the stages, and the stages meet the partitions' port registers, so all three
+# are aligned at the corner that repair times. First the register tree or the trunk gets pad buffers at
+# the root, whichever is early, until the two are within 6 ps or change places. The registers are
+# sampled, one clock pin in eight.
 set corner [lindex $::env(CORNERS) 0]
-set stage_pins [get_pins -of_objects [get_cells -filter "is_sequential" g_stage*] -filter "is_clock"]
 set bank_pins [lmap bank [lsort -integer [dict keys $pins]] { get_pins u_bank$bank/clk }]
-set pad_cell BUFx12f_ASAP7_75t_L
+set register_pins {}
+set stage_pins [dict create]
+set index 0
+foreach pin [get_pins -of_objects [get_cells -filter "is_sequential"] -filter "is_clock"] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set name [get_full_name $pin]
+  if {[regexp {^g_stage\[([0-7])\]\.} $name -> bank]} {
+    dict lappend stage_pins $bank $pin
+    continue
+  }
+  if {[string match u_bank* $name]} continue
+  if {[incr index] % 8 == 0} { lappend register_pins $pin }
+}
+set pad_cell BUFx12f_ASAP7_75t_R
 set trunk_side $::trunk_insts
 set pads 0
 while 1 {
   set target [expr {[mean_arrival $corner $bank_pins] + [dict get $inside $corner]}]
-  set stages [mean_arrival $corner $stage_pins]
-  set gap [expr {$stages - $target}]
-  puts [format "clock trunk: stages at %.1f ps, partition port registers at %.1f ps" $stages $target]
+  set registers [mean_arrival $corner $register_pins]
+  set gap [expr {$registers - $target}]
+  puts [format "clock trunk: registers at %.1f ps, partition port registers at %.1f ps" $registers $target]
   if {abs($gap) < 6.0 || $pads >= 16 || ($pads && ($gap > 0) != ($previous > 0))} break
   set loads {}
   foreach iterm [$clock_net getITerms] {
@@ -133,8 +178,55 @@ while 1 {
   estimate_parasitics -placement
 }
 puts "clock trunk: $pads pad buffers at the root"
+
+# Then each bank's stages are padded at their tap up to the mean arrival of its partition's port
+# registers, and each of their leaf nets that is still early on its own (the ungated stage registers,
+# whose branch has no clock gate) is padded ahead of its registers.
+proc pad_ahead {net loads cell name} {
+  set x 0.0
+  set y 0.0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $loads]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+    -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] -buffer_name $name -net_name $name
+}
+
+set stage_pad_cell BUFx4f_ASAP7_75t_R
+set leaf_pad_cell BUFx2_ASAP7_75t_R
+foreach bank [lsort -integer [dict keys $pins]] {
+  set target [expr {[clock_arrival $corner [get_pins u_bank$bank/clk]] + [dict get $inside $corner]}]
+  set sinks [dict get $stage_pins $bank]
+  set tap_input [get_pins clock_stage_tap$bank/A]
+  set pads 0
+  while {$pads < 16} {
+    set gap [expr {[mean_arrival $corner $sinks] - $target}]
+    if {$gap > -6.0} break
+    pad_ahead [get_nets -of_objects $tap_input] [list $tap_input] $stage_pad_cell clock_stage_pad$bank
+    incr pads
+    estimate_parasitics -placement
+  }
+  set leaves 0
+  set leaf_loads [dict create]
+  foreach pin $sinks { dict lappend leaf_loads [get_full_name [get_nets -of_objects $pin]] $pin }
+  dict for {net loads} $leaf_loads {
+    set leaf_pads 0
+    while {$leaf_pads < 8 && [mean_arrival $corner $loads] < $target - 8.0} {
+      pad_ahead [get_nets -of_objects [lindex $loads 0]] $loads $leaf_pad_cell clock_leaf_pad$bank
+      incr leaf_pads
+      incr leaves
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "clock trunk: bank %d stages at %.1f ps against %.1f ps, %d pads at the tap, %d on leaves" \
+    $bank [mean_arrival $corner $sinks] $target $pads $leaves]
+}
 detailed_placement
-set_dont_touch [get_cells [concat [lmap inst $::trunk_insts { $inst getName }] clock_pad*]]
+set_dont_touch [get_cells [concat [lmap inst $::trunk_insts { $inst getName }] clock_pad* clock_stage_pad* clock_leaf_pad*]]
 set_dont_touch [get_nets [lmap net $::trunk_nets { $net getName }]]
 
 # latency at every partition clock pin
@@ -145,8 +237,10 @@ foreach corner $::env(CORNERS) {
     lappend latencies $latency
     puts [format "clock trunk: %s %s %.1f ps" $corner [get_full_name $pin] $latency]
   }
-  puts [format "clock trunk: %s pins %.1f to %.1f ps, stages at %.1f ps" $corner \
-    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean_arrival $corner $stage_pins]]
+  set all_stages [concat {*}[dict values $stage_pins]]
+  puts [format "clock trunk: %s pins %.1f to %.1f ps, stages at %.1f ps, registers at %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean_arrival $corner $all_stages] \
+    [mean_arrival $corner $register_pins]]
 }
 
 # Port budgets count from the mean clock arrival, which exists only now: read the constraints again.

@@ -60,8 +60,10 @@ top-final: $(TOP_BUILD)/6_final.def
 # Nearly every register of the top is behind a clock gate. Gates of the smallest size gave their
 # branches 100 ps and more over the rest of the tree, so the top lets layout size them.
 TOP_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
+# The tree is held to 30 ps of skew, and timing is repaired once more on the routed wires.
 top_flow = $(call place_and_route,dory_ecmp,flow/dory_ecmp/config.mk,$(TOP_FLOW),$(TOP_SYNTH)/dory_ecmp.v,$(TOP_SDC), \
-  DONT_USE_CELLS='$(TOP_DONT_USE)' $(1))
+  DONT_USE_CELLS='$(TOP_DONT_USE)' CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(call cts_skew_bound,30)' \
+  POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) $(1))
 
 # The flow's own make does not see the hooks, so a stage's results are cleared before it is run again.
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dory_ecmp/partition_clocks.tcl flow/dory_ecmp/cts.tcl
@@ -72,7 +74,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_RESULTS)/5_*
 	$(call top_flow,grt)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(ROUTED_REPAIR_TCL)
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(call top_flow,route)
 
