@@ -65,8 +65,9 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[39]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # The scan inputs reach only the scan-data pins of each chain's first register, which mission mode never
-# selects with scan_en held low. The path to the south row's chains crosses the die.
-set_false_path -from [get_ports {scan_in[*]}]
+# selects with scan_en held low. The path to the south row's chains crosses the die. Hold stays timed,
+# since shift mode asks the same minimum delay of these inputs and layout repairs hold in this mode only.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 source constraints/dory_ecmp/resets.sdc
 source constraints/dory_ecmp/crossings.sdc

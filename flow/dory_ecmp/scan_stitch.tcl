@@ -149,6 +149,8 @@ dict for {chain flops} $chains {
   set box [[lindex [$input getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMin] - round(2.0 * $dbu)}]
   $buffer setPlacementStatus PLACED
+  # held, since timing repair removed four of these buffers as needless and left their ports unbuffered
+  $buffer setDoNotTouch 1
 
   foreach inst $flops {
     [$inst findITerm SI] connect $link
