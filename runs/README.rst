@@ -24,12 +24,18 @@ top, run 11, 1.8:1         c4655c9   global route -40.1 pl.  n/a        n/a     
 top, run 24, 40 um strip   b592d07   route, 8 it. -93.8 tree -8,019     n/a            14,871 tracks    317,496   n/a                     dory_ecmp_route
 top, run 26, 50 um strip   54f644e   global route -33.4 tree -1,026     +5.4 tree      3,839 tracks     n/a       n/a                     dory_ecmp_route
 top, run 27, rebuilt 26    56e2439   GDS          -210.7     -13,280    -40.1          3,839 tracks     0 router  15,023 um2              dory_ecmp_route
+top, run 28, stage taps    82191a4   GDS          -30.3      -10,799    -46.3          2,914 tracks     0 router  15,699 um2              dory_ecmp_route
+top, run 29, gate stitch   c6a0fae   route        -193.4 rt. -47,148    -15.0 rt.      4,483 tracks     n/a       n/a                     dory_ecmp_route
+top, run 30                c6a0fae   GDS          -26.2      -6,533     +1.4           3,480 tracks     0 router  15,804 um2              dory_ecmp_route
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
 settings that their record gives; run 24 was stopped after six detailed-route passes. Run 27 is the
 committed state of 56e2439, from synthesis to GDS, and its timing is flat across both levels with
-extracted parasitics.
+extracted parasitics. Run 28 was made on a working tree that commits a61f6a9 to 82191a4 then
+took in, with a hold margin of 6 ps on the routed wires. Run 29 was run 30's tree with the scan
+chains stitched gate by gate; it was stopped in the routed repair, and its figures are the routed
+design's before repair (rt.). Runs 28 and 30 are flat across both levels with extracted parasitics.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).

@@ -125,3 +125,54 @@ slow corner, the latest a table-write register of bank 6's stage in the middle c
 partitions' registers sit between 518 and 628 ps. The tree was balanced at placement and is now routed round the crowded channel, and the top's
 timing was not repaired on the routed wires, so both misses are open: the tree of the stages in the
 middle channel and a repair on the extracted wires are the next changes.
+
+Runs 28 to 30: clock taps, power mesh and repair on the routed wires
+--------------------------------------------------------------------
+
+Run 27 left three causes: the stage registers hung on long branches of the register tree, the
+top got no repair on its extracted wires, and the M7 straps between the bumps and the partitions
+were too thin. Run 28, on a working tree that commits a61f6a9 and 82191a4 later took in, changed all three. Each bank's
+stage registers were taken off the clock before the tree and hung on a tap beside their partition's
+clock pin, fed from the same trunk branch and padded to the partition's port registers. The trunk
+became RVT, since in LVT it was 1.5 times slower at the slow corner than at the fast one against
+1.8 for the trees, which put a trunk aligned at the slow corner 50 ps late at the fast one. The power
+mesh went to 1.6 um M8 and M9 straps every 8 um a rail and M7 pairs every 5.4 um, and the top got
+the repair on extracted wires after detailed routing, with a hold margin of 6 ps.
+
+Run 29 stitched the top's scan chains gate by gate: the flops behind one clock gate formed one
+unit of the walk. It cut the hold cells at global route from 19,177 (10.1% of the top's cell area)
+to 12,166 (6.6%), but the flops of one gate lie 40 to 80 um apart (9,600 of the 18,100 gated flops,
+and 3,800 more in groups wider still), so the chains ran long: overflow rose from 3,480 to 4,483
+tracks, setup at global route fell from -57.9 to -82.1 ps, and the routed design missed setup by
+193 ps before repair. It was stopped in that repair and the change taken back. A stitch by the
+tree's leaf clusters, once the tree exists, is the next step for the hold cells.
+
+Run 30 is commit c6a0fae: run 28 with a hold margin of 12 ps on the routed wires, stage leaves
+kept to 30 um, the scan inputs' hold timed in mission mode and the routed repair allowed to buffer
+the scan enable. From placement to GDS it took 27 minutes at eight threads.
+
+======================================  ===================  ===================  ===================
+Figure (own checks, flat)               Run 27               Run 28               Run 30
+======================================  ===================  ===================  ===================
+Global-route overflow                   3,839 tracks         2,914 tracks         3,480 tracks
+Detailed-route violations               0                    0                    0
+Setup after routed repair (flow)        not repaired         -18.4 ps             -18.5 ps
+Flat setup, func, slow                  -210.7 ps            -30.3 ps             -26.2 ps
+Flat setup TNS                          -13.3 ns             -10.8 ns             -6.5 ns
+Flat hold, func, fast                   -40.1 ps             -3.7 ps              +1.4 ps
+Flat hold, shift, slow / fast           -52.0 / -40.1 ps     -46.3 / -25.0 ps     +14.8 / +1.4 ps
+Insertion, flat, slow                   719.3 ps             631.0 ps             627.2 ps
+Skew, flat, slow / fast                 218.7 / 184.7 ps     134.2 / n/a          146.3 / 111.2 ps
+Hold cells, share of the top's area     6.45%                9.88%                10.18%
+Hold cells, flat with partitions        4.62%                5.91%                6.03%
+SLVT share of the top's cells           15.9%                14.3%                14.5%
+======================================  ===================  ===================  ===================
+
+The worst setup paths are inputs: ``req_key`` into the ingress's port registers and
+``down_next_hop`` into the down list. In run 28 their registers are clocked 46 ps (fast) to 77 ps (slow)
+after the mean arrival that the port budgets count from, so hold repair padded each such input
+with seven or eight cells, 40 to 73 ps more than fast-corner hold needs, which setup then misses by
+up to 20 ps at the slow corner. About 3,500 of the top's hold cells sit on ``req_key``. The top's
+share of hold cells (10.2% against 7%) comes mostly from scan links between clock gates' branches
+and from these inputs. Flat skew misses at the slow corner because the top's own registers spread
+over 107 ps, from 520.5 to 627.2 ps.
