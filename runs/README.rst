@@ -15,6 +15,7 @@ partition sign-off         6833ea1   sign-off     +13.1      0          +12.5   
 partition grid and ports   08bbdc2   GDS          +2.6       0          +10.7          0 over tracks    0         3,447 um2               ecmp_bank_signoff
 partition sign-off 2       36e6f81   sign-off     +2.6       0          +10.7          0 over tracks    0         3,361 um2               ecmp_bank_signoff
 partition sign-off 3       a23f6ce   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+partition, make signoff    1eb6b09   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 top trial, run 10          b17a420   placed       -131.0     -18,500    +19.8 (ideal)  not run          not run   57,214 cells synth      dory_ecmp_trial
 top timing, run r7         7074367   placed       0 (+15.5)  0          +19.8 (ideal)  not run          not run   57,731 cells synth      dory_ecmp_trial
 top placed, check run      41ef41d   placed       0 (+18.1)  0          not read       not run          not run   66,625 cells placed     dory_ecmp_trial
@@ -27,6 +28,7 @@ top, run 27, rebuilt 26    56e2439   GDS          -210.7     -13,280    -40.1   
 top, run 28, stage taps    82191a4   GDS          -30.3      -10,799    -46.3          2,914 tracks     0 router  15,699 um2              dory_ecmp_route
 top, run 29, gate stitch   c6a0fae   route        -193.4 rt. -47,148    -15.0 rt.      4,483 tracks     n/a       n/a                     dory_ecmp_route
 top, run 30                c6a0fae   GDS          -26.2      -6,533     +1.4           3,480 tracks     0 router  15,804 um2              dory_ecmp_route
+top, make signoff          1eb6b09   sign-off     -14.5      -1,333     +3.0           3,480 tracks     0 DRC     15,804 um2              dory_ecmp_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -35,7 +37,9 @@ committed state of 56e2439, from synthesis to GDS, and its timing is flat across
 extracted parasitics. Run 28 was made on a working tree that commits a61f6a9 to 82191a4 then
 took in, with a hold margin of 6 ps on the routed wires. Run 29 was run 30's tree with the scan
 chains stitched gate by gate; it was stopped in the routed repair, and its figures are the routed
-design's before repair (rt.). Runs 28 and 30 are flat across both levels with extracted parasitics.
+design's before repair (rt.). Runs 28 and 30 are flat across both levels with extracted parasitics. The rows named make signoff
+are the sign-off command's figures from one run of ``make signoff`` on a clean checkout, whose top
+repeated run 30.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).

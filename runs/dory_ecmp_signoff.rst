@@ -66,3 +66,57 @@ What failed, and what follows:
 
 The flat checks of the project on the same layout are in the route record: flat setup -210.7 ps
 and hold -40.1 ps, insertion 719.3 ps and skew 218.7 ps at the slow corner.
+
+Second whole sign-off: make signoff from a clean checkout
+---------------------------------------------------------
+
+``make signoff`` ran end to end on a clean checkout of commit 1eb6b09: both levels from synthesis to
+GDS, the partition's views, the equivalence of both final netlists, the whole sign-off of each level
+and the project's own checks, in 92 minutes at the pinned thread counts. The top's layout repeated
+run 30 of the route record to the picosecond. The partition passed (``runs/ecmp_bank_signoff.rst``).
+The top ended in SIGNOFF OPEN, every miss on the pending list::
+
+   PASS  crossings    6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        38 of 39 items passed
+   OPEN  mutants      1 of 2 items passed
+   OPEN  ir           0 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF OPEN dory_ecmp (not signed off): 24 passed; open: mutants, ir, slack, clocks, electrical,
+   record; not applicable: frozen, antenna, rebuilt, faults
+
+===================================== ========================= ========================= ==========
+Figure                                Run 27                    make signoff, 1eb6b09     Limit
+===================================== ========================= ========================= ==========
+Setup slack, slow corner              -190.4 ps                 -14.5 ps, 229 endpoints   0
+Hold slack, worst corner and mode     -87.1 ps                  +3.0 ps                   0
+Clock slew, typical corner            133.1 ps, 399 pins        67.0 ps, 18 pins          60 ps
+Data slew, slow corner                594 ps                    412 ps, 289 pins          320 ps
+Static drop, VDD / VSS                9.27% / 8.09%             3.20% / 3.19%             2.3%
+Mutants, all / control                22 of 30 / 17 of 20       23 of 30 / 20 of 20       26 / 14
+Power                                 1,148 mW                  1,151 mW                  n/a
+Cell area                             15,023 um2                15,804 um2                n/a
+Router violations, DRC markers        0, 0                      0, 0                      0
+===================================== ========================= ========================= ==========
+
+Setup misses only on inputs: ``req_key`` into the ingress's port registers and ``down_next_hop``
+into the down list, whose registers are clocked up to 77 ps after the mean arrival that the port
+budgets count from, so that their hold padding costs setup at the slow corner. Clock slew misses at
+13 stage registers of bank 6 and 5 of bank 5. The data slew is at the scan enable's leaf buffers,
+which drive 33 to 41 scan-enable pins each. The drop was analysed with each layer and via set to
+near zero in turn on run 28's layout: M7 with its vias to the partitions carries about 1.0 points of
+the 3.2%, M8 and M9 with theirs about 0.6, and the top's M6 and the partitions' straps 0.9. The
+mutants' survivors are four mutants that change no output and three that need 2,048 ticks or more.
+The gate-level runs, the reset crossings and the levels check now pass. The record stays open until
+the top passes.
+
+The project's own checks in the same run passed for the partition, the north edge, utilization,
+SLVT, both scan shifts (40 chains through both levels) and the four-state run, and failed for the
+top's hold cells (10.18% of its cell area against 7%), flat skew at the slow corner (146.3 ps
+against 120) and flat setup (-26.2 ps, TNS -6.5 ns); flat hold passes in both modes (+1.4 ps at the
+fast corner).

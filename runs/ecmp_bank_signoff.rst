@@ -118,3 +118,18 @@ was not renewed.
 The whole run was repeated on commit 3be4ec5, after the top's ingress changed, so that the top's
 levels check reads a partition report on the current RTL. It ended in SIGNOFF PASS with the same 28
 checks and the record within its 2%.
+
+``make signoff`` was then run end to end on a clean checkout of commit 1eb6b09, which rebuilt the
+partition from synthesis to GDS with its views and ran the whole sign-off (8 minutes of the run). The
+partition's RTL had gained assertion-only history registers (fa24b36) and its routed repair the
+buffering of case-analysis ports (d6f1795). It ended in SIGNOFF PASS again::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ecmp_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup +11.0 ps, hold +14.8 ps, cell area 3,391.9 um2 and 139.7 mW, the third run's figures.
