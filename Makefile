@@ -29,14 +29,15 @@ check-function:
 	$(SIGNOFF) run signoff/dory_ecmp.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/dory_ecmp
 	$(MAKE) x-check x-check-bad
 
-# both levels' flow as far as it goes, equivalence of each level's last netlist, the routed partition's wires and
-# slack, early sign-off and floorplan checks;
+# both levels' flow to GDS, equivalence of each level's final netlist, the routed partition's wires and slack,
+# early sign-off and floorplan checks;
 # the top places on the partition's views, so the levels run one after the other
 check-flow:
 	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early bank-scan-shift bank-scan-shift-bad
 	$(MAKE) -j1 bank-metrics metrics-bad
 	$(SIGNOFF) run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
-	$(MAKE) -j1 top-place top-scan-shift
+	$(MAKE) -j1 top-final
+	$(MAKE) -j1 top-scan-shift TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb
 	$(MAKE) -j1 top-eq top-check top-check-bad top-early
 
 # Sign-off: both levels from a clean checkout to GDS, the whole sign-off of each level, then the project's own
