@@ -91,3 +91,9 @@ max = 16
 [[goal]]
 figure = "bench_max_rewrite_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 632.016 x 351.000 um, 1.80:1
+[[goal]]
+figure = "die_area_um2"
+min = 221800
+max = 221840
