@@ -72,3 +72,6 @@ prove_layout = mkdir -p $(2) && \
 cts_skew_bound = -max_skew $(1)
 # after detailed routing: repair on extracted wires, to the hold margin in ROUTED_HOLD_MARGIN
 ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
+
+# wire estimates of a level's stages, foretold from the extraction rules
+WIRE_ESTIMATES_TCL := $(abspath tools/wire_estimates.tcl)
