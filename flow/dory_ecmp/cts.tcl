@@ -94,6 +94,14 @@ foreach half {west east} pair {{0 1} {2 3}} {
 global_connect
 set_net_routing -layers M6-M7 [get_nets [lmap net $::trunk_nets { $net getName }]]
 
+# Trunk wires keep twice the spacing from their neighbours. At the default rule the router's neighbours
+# decided each branch's coupling: bank 0's branch wire read 36.7 fF against 25.7 fF for bank 3's of the
+# same length, and its pin came 30 ps late at the slow corner. Wires of twice the width were tapered by
+# the router and read 45% over their estimate, which put the partitions 70 ps later than the tree was
+# balanced for.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net $::trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+
 # Each bank's stages hang on a tap beside its partition's clock pin, fed from the same branch, so that
 # stages and partition follow each other at every corner. The tree below the taps and the stages'
 # clock gates is built here, since the tree builder above did not see them.
@@ -118,6 +126,26 @@ foreach bank [lsort -integer [dict keys $pins]] {
   }
 }
 puts "clock trunk: [llength $stage_nets] stage clock nets"
+
+# The port registers' branch starts at the clock port, beside the register tree's root, and its clock
+# gates get the size that the stages' have.
+set port_tap [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] clock_port_tap]
+set port_net [odb::dbNet_create $block clock_port_tap_out]
+$port_net setSigType CLOCK
+[$port_tap findITerm A] connect $clock_net
+[$port_tap findITerm Y] connect $port_net
+$port_tap setLocation [expr {round($clock_x * $dbu)}] [expr {round(($trunk_y + 4.0) * $dbu)}]
+$port_tap setPlacementStatus PLACED
+global_connect
+lappend stage_nets [$port_net getName]
+foreach pin $::port_sinks {
+  $pin connect $port_net
+  set inst [$pin getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $stage_gate
+  lappend stage_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+puts "clock trunk: port branch with [llength $::port_sinks] clock pins"
 # Leaves of up to 60 um under the table-write gates gave their registers 73 ps of clock slew at the
 # typical corner, over the 60 ps limit, so the stage leaves are kept to 30 um.
 clock_tree_synthesis -clk_nets $stage_nets {*}$::env(CTS_ARGS) -sink_clustering_max_diameter 30
@@ -181,7 +209,10 @@ puts "clock trunk: $pads pad buffers at the root"
 
 # Then each bank's stages are padded at their tap up to the mean arrival of its partition's port
 # registers, and each of their leaf nets that is still early on its own (the ungated stage registers,
-# whose branch has no clock gate) is padded ahead of its registers.
+# whose branch has no clock gate) is padded ahead of the buffer that drives it. A leaf that shares its
+# net with further buffers, such as a clock gate's own registers, gets a pad of its own that drives its
+# registers; a BUFx2 there gave a leaf of 20 registers 105 ps of slew at the slow corner. A pad is about
+# 20 ps at the slow corner, so taps stop within half a pad of their target.
 proc pad_ahead {net loads cell name} {
   set x 0.0
   set y 0.0
@@ -196,37 +227,77 @@ proc pad_ahead {net loads cell name} {
     -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] -buffer_name $name -net_name $name
 }
 
-set stage_pad_cell BUFx4f_ASAP7_75t_R
-set leaf_pad_cell BUFx2_ASAP7_75t_R
-foreach bank [lsort -integer [dict keys $pins]] {
-  set target [expr {[clock_arrival $corner [get_pins u_bank$bank/clk]] + [dict get $inside $corner]}]
-  set sinks [dict get $stage_pins $bank]
-  set tap_input [get_pins clock_stage_tap$bank/A]
-  set pads 0
-  while {$pads < 16} {
-    set gap [expr {[mean_arrival $corner $sinks] - $target}]
-    if {$gap > -6.0} break
-    pad_ahead [get_nets -of_objects $tap_input] [list $tap_input] $stage_pad_cell clock_stage_pad$bank
-    incr pads
-    estimate_parasitics -placement
-  }
+# early leaves of a tap's branch, up to its latest leaf or the target if that is earlier, each padded ahead
+# of the buffer that drives it, or by a pad that drives its registers where the net also feeds other
+# buffers (a clock gate's own registers)
+proc pad_leaves {corner sinks target name} {
   set leaves 0
   set leaf_loads [dict create]
   foreach pin $sinks { dict lappend leaf_loads [get_full_name [get_nets -of_objects $pin]] $pin }
+  set latest [tcl::mathfunc::max {*}[lmap loads [dict values $leaf_loads] { mean_arrival $corner $loads }]]
+  set target [expr {min($target, $latest)}]
   dict for {net loads} $leaf_loads {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set fanout [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
+    if {[string match clock_* [get_full_name $driver]]} continue
+    set driver_input [get_pins -quiet [get_full_name $driver]/A]
     set leaf_pads 0
     while {$leaf_pads < 8 && [mean_arrival $corner $loads] < $target - 8.0} {
-      pad_ahead [get_nets -of_objects [lindex $loads 0]] $loads $leaf_pad_cell clock_leaf_pad$bank
+      if {[llength $driver_input] && $fanout == [llength $loads]} {
+        pad_ahead [get_nets -of_objects $driver_input] [list $driver_input] $::leaf_pad_cell $name
+      } else {
+        pad_ahead [get_nets -of_objects [lindex $loads 0]] $loads $::leaf_load_pad_cell $name
+      }
       incr leaf_pads
       incr leaves
       estimate_parasitics -placement
     }
   }
+  return $leaves
+}
+
+set stage_pad_cell BUFx4f_ASAP7_75t_R
+set ::leaf_pad_cell BUFx2_ASAP7_75t_R
+set ::leaf_load_pad_cell BUFx4f_ASAP7_75t_R
+foreach bank [lsort -integer [dict keys $pins]] {
+  set target [expr {[clock_arrival $corner [get_pins u_bank$bank/clk]] + [dict get $inside $corner]}]
+  set sinks [dict get $stage_pins $bank]
+  set leaves [pad_leaves $corner $sinks $target clock_leaf_pad$bank]
+  set tap_input [get_pins clock_stage_tap$bank/A]
+  set pads 0
+  while {$pads < 16} {
+    set gap [expr {[mean_arrival $corner $sinks] - $target}]
+    if {$gap > -10.0} break
+    pad_ahead [get_nets -of_objects $tap_input] [list $tap_input] $stage_pad_cell clock_stage_pad$bank
+    incr pads
+    estimate_parasitics -placement
+  }
   puts [format "clock trunk: bank %d stages at %.1f ps against %.1f ps, %d pads at the tap, %d on leaves" \
     $bank [mean_arrival $corner $sinks] $target $pads $leaves]
 }
+
+# The port branch is padded at its tap up to the mean arrival of all the top's registers.
+set port_pins {}
+foreach inst [dict keys $::port_registers_found] {
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {[llength $pin] && [clock_arrival $corner $pin] ne ""} { lappend port_pins $pin }
+}
+set port_input [get_pins clock_port_tap/A]
+set leaves [pad_leaves $corner $port_pins [mean_arrival $corner $register_pins] clock_port_leaf_pad]
+set pads 0
+while {$pads < 16} {
+  set gap [expr {[mean_arrival $corner $port_pins] - [mean_arrival $corner $register_pins]}]
+  if {$gap > -10.0} break
+  pad_ahead [get_nets -of_objects $port_input] [list $port_input] $stage_pad_cell clock_port_pad
+  incr pads
+  estimate_parasitics -placement
+}
+puts [format "clock trunk: %d port registers at %.1f ps against %.1f ps, %d pads at the tap, %d on leaves" [llength $port_pins] \
+  [mean_arrival $corner $port_pins] [mean_arrival $corner $register_pins] $pads $leaves]
+
 detailed_placement
-set_dont_touch [get_cells [concat [lmap inst $::trunk_insts { $inst getName }] clock_pad* clock_stage_pad* clock_leaf_pad*]]
+set_dont_touch [get_cells [concat [lmap inst $::trunk_insts { $inst getName }] clock_port_tap clock_pad* clock_stage_pad* \
+  clock_leaf_pad* clock_port_pad* clock_port_leaf_pad*]]
 set_dont_touch [get_nets [lmap net $::trunk_nets { $net getName }]]
 
 # latency at every partition clock pin
@@ -238,9 +309,9 @@ foreach corner $::env(CORNERS) {
     puts [format "clock trunk: %s %s %.1f ps" $corner [get_full_name $pin] $latency]
   }
   set all_stages [concat {*}[dict values $stage_pins]]
-  puts [format "clock trunk: %s pins %.1f to %.1f ps, stages at %.1f ps, registers at %.1f ps" $corner \
-    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean_arrival $corner $all_stages] \
-    [mean_arrival $corner $register_pins]]
+  puts [format "clock trunk: %s pins %.1f to %.1f ps, stages at %.1f ps, port registers at %.1f ps, registers at %.1f ps" \
+    $corner [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean_arrival $corner $all_stages] \
+    [mean_arrival $corner $port_pins] [mean_arrival $corner $register_pins]]
 }
 
 # Port budgets count from the mean clock arrival, which exists only now: read the constraints again.
@@ -249,5 +320,12 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+
+# Each top chain is walked again, leaf by leaf, now that the leaves exist.
+source flow/dory_ecmp/scan_restitch.tcl
+
+# The scan enable's tree is planned here, after the last placement that moves its loads far. Its
+# procedures share variables at the global level, so it is read there.
+uplevel #0 [list source flow/dory_ecmp/scan_enable.tcl]
 repair_timing_helper
 detailed_placement

@@ -29,3 +29,51 @@ for {set bank 0} {$bank < 8} {incr bank} {
   dict set ::stage_sinks $bank $sinks
   puts "partition clocks: bank $bank stages, [llength $sinks] pins taken off the clock"
 }
+
+# The top's port registers take their own branch from the clock port, padded in cts.tcl to the mean
+# arrival of all the top's registers, which the port budgets count from. They are the registers that an
+# input port reaches, or that reach an output port, through logic alone; a clock gate whose registers
+# include one is taken with its branch.
+set ::port_sinks {}
+proc port_walk {net depth forward} {
+  if {$depth > 12} return
+  foreach iterm [$net getITerms] {
+    if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+      dict set ::port_registers_found $inst 1
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+      if {[$other getNet] ne "NULL"} { port_walk [$other getNet] [expr {$depth + 1}] $forward }
+    }
+  }
+}
+set ::port_registers_found [dict create]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[string match scan_* $name] || $name in {clk hclk rst_n hresetn}} continue
+  if {[$port getNet] eq "NULL"} continue
+  port_walk [$port getNet] 0 [expr {[$port getIoType] eq "INPUT"}]
+}
+set stage_names [lmap sink [concat {*}[dict values $::stage_sinks]] { lindex $sink 0 }]
+foreach inst [dict keys $::port_registers_found] {
+  if {[$inst getName] in $stage_names} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set net [$pin getNet]
+  if {$net ne $clock_net} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $clock_net} continue
+    set pin [$gate findITerm CLK]
+  }
+  if {$pin ni $::port_sinks} { lappend ::port_sinks $pin }
+}
+foreach pin $::port_sinks { $pin disconnect }
+puts "partition clocks: [dict size $::port_registers_found] port registers, [llength $::port_sinks] clock pins taken off the clock"

@@ -63,10 +63,10 @@ TOP_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
 # The tree is held to 30 ps of skew, and timing is repaired once more on the routed wires.
 top_flow = $(call place_and_route,dory_ecmp,flow/dory_ecmp/config.mk,$(TOP_FLOW),$(TOP_SYNTH)/dory_ecmp.v,$(TOP_SDC), \
   DONT_USE_CELLS='$(TOP_DONT_USE)' CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(call cts_skew_bound,30)' \
-  POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) $(1))
+  POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) LAYER_PARASITICS_FILE=$(WIRE_ESTIMATES_TCL) $(1))
 
 # The flow's own make does not see the hooks, so a stage's results are cleared before it is run again.
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dory_ecmp/partition_clocks.tcl flow/dory_ecmp/cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dory_ecmp/partition_clocks.tcl flow/dory_ecmp/cts.tcl flow/dory_ecmp/scan_restitch.tcl flow/dory_ecmp/scan_enable.tcl
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_*
 	$(call top_flow,cts)
 
@@ -118,7 +118,7 @@ top-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb
 
 # sign-off of constraints and taps on the placed layout
 top-early: $(TOP_BUILD)/3_place.def
-	signoff run signoff/dory_ecmp.toml --early $< --out $(TOP_BUILD)/so_early -D bank_views=$(TOP_BANK_VIEWS)
+	$(SIGNOFF) run signoff/dory_ecmp.toml --early $< --out $(TOP_BUILD)/so_early -D bank_views=$(TOP_BANK_VIEWS)
 
 early: top-early
 
