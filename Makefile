@@ -11,6 +11,9 @@ include flow/ecmp_bank/bank.mk
 include flow/dory_ecmp/top.mk
 include tests/scan/scan.mk
 include scripts/metrics.mk
+include scripts/budgets.mk
+include flow/dory_ecmp/views.mk
+include flow/dory_ecmp/scan_enable.mk
 include tests/function.mk
 
 clean:
@@ -30,21 +33,27 @@ check-function:
 	$(MAKE) x-check x-check-bad
 
 # both levels' flow to GDS, equivalence of each level's final netlist, the routed partition's wires and slack,
-# early sign-off and floorplan checks;
-# the top places on the partition's views, so the levels run one after the other
+# early sign-off, floorplan and pin-order checks, and the failing cases of the own checks; the top places
+# on the partition's views, so it starts once they exist, and the checks that read only a finished stage
+# run beside the next one
 check-flow:
 	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early bank-scan-shift bank-scan-shift-bad
+	$(MAKE) -j2 top-final top-early check-bank-layout
+	$(MAKE) -j2 top-scan-shift top-eq TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb
+	$(MAKE) -j1 top-check top-check-bad top-pin-order top-pin-order-bad top-scan-enable-check top-scan-enable-check-bad \
+	  views-bad partition-budgets-bad
+
+# the routed partition's own checks, beside the top's flow, which needs only the partition's views
+.PHONY: check-bank-layout
+check-bank-layout:
 	$(MAKE) -j1 bank-metrics metrics-bad
 	$(SIGNOFF) run signoff/ecmp_bank.toml --only routing,slack --out $(CHECK_OUT)/ecmp_bank_layout
-	$(MAKE) -j1 top-final
-	$(MAKE) -j1 top-scan-shift TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb
-	$(MAKE) -j1 top-eq top-check top-check-bad top-early
 
 # Sign-off: both levels from a clean checkout to GDS, the whole sign-off of each level, then the project's own
 # checks of what the command does not measure. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := bank-final bank-views bank-eq top-final top-eq
-SIGNOFF_SCRIPTS := bank-metrics top-metrics flat-timing bank-scan-shift top-scan-shift x-check
+SIGNOFF_STEPS := bank-final bank-views bank-eq top-final top-eq views
+SIGNOFF_SCRIPTS := bank-metrics top-metrics flat-timing partition-budgets bank-scan-shift top-scan-shift x-check
 signoff:
 	$(MAKE) -j1 $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_OUT)
@@ -66,5 +75,8 @@ help:
 	@echo "bank-scan-shift, top-scan-shift  shift every scan chain of a level's latest netlist"
 	@echo "bank-metrics, top-metrics, flat-timing  the targets that sign-off does not measure"
 	@echo "x-check        four-state run of the top: no control output unknown after reset"
+	@echo "partition-budgets  each partition placement's ports against their budgets and clock targets, flat"
+	@echo "top-pin-order  the routed top's north edge against the written pin order"
+	@echo "views          hand-off views of the block and the partition from the routed layouts"
 	@echo "signoff        both levels to GDS, their whole sign-off and the own checks"
 	@echo "clean          remove every built file"

@@ -76,6 +76,9 @@ bank_core_area = $(shell sed -n 's/^export CORE_AREA = //p' $(BANK_BUILD)/outlin
 # $(call edge_pins,LAYOUT,LEFS,PINS,PIN_SCRIPT,ORDER)
 edge_pins = mkdir -p $(dir $(3)) && env $(call layout_input,$(1),$(2)) PINS=$(3) PIN_SCRIPT=$(4) PIN_ORDER=$(5) \
   $(call metrics_script,scripts/edge_pins.tcl,$(3).log)
+# $(call pin_order,LEVEL,PINS,ORDER,DOC,REPORT)
+pin_order = $(METRICS) pin-order --level $(1) --pins $(2) --order $(3) $(if $(4),--doc $(4)) --clock clk \
+  --layer $(PIN_LAYER) --track $(PIN_TRACK_UM) --report $(5)
 
 $(METRICS_BUILD)/bank/final.figures: metrics-always
 	$(call need,$(BANK_METRICS_LAYOUT))
@@ -112,8 +115,8 @@ bank-metrics: $(METRICS_BUILD)/bank/final.figures $(METRICS_BUILD)/bank/floorpla
 	$(METRICS) utilization --level ecmp_bank --final $(METRICS_BUILD)/bank/final.figures \
 	  --floorplan $(METRICS_BUILD)/bank/floorplan.figures --target $(BANK_UTILIZATION_TARGET) \
 	  --tolerance $(UTILIZATION_TOLERANCE_PCT) --report $(METRICS_BUILD)/bank/utilization.txt || status=1; \
-	$(METRICS) pin-order --level ecmp_bank --pins $(METRICS_BUILD)/bank/pins.txt --order $(METRICS_BUILD)/bank/written_order.txt \
-	  --clock clk --layer $(PIN_LAYER) --track $(PIN_TRACK_UM) --report $(METRICS_BUILD)/bank/pin_order.txt || status=1; \
+	$(call pin_order,ecmp_bank,$(METRICS_BUILD)/bank/pins.txt,$(METRICS_BUILD)/bank/written_order.txt,, \
+	  $(METRICS_BUILD)/bank/pin_order.txt) || status=1; \
 	exit $$status
 
 # Netlists and parasitics for flat timing, each level from its layout.
@@ -153,6 +156,16 @@ $(FLAT)/%.timing: constraints/dory_ecmp/%.sdc $(FLAT)/top.v $(FLAT)/bank.v metri
 flat-timing: $(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode).timing)
 	$(METRICS) flat-timing --summaries $^ --report $(METRICS_BUILD)/flat_timing.txt
 
+# The routed top's north edge against the written order and its document, also alone for CI, which
+# runs none of the flat timing.
+TOP_PIN_ORDER ?= flow/dory_ecmp/pin_order.txt
+TOP_PIN_DOC ?= doc/pin_order.rst
+top_pin_order = $(call pin_order,dory_ecmp,$(METRICS_BUILD)/top/pins.txt,$(TOP_PIN_ORDER),$(TOP_PIN_DOC),$(METRICS_BUILD)/top/pin_order.txt)
+
+.PHONY: top-pin-order top-pin-order-bad
+top-pin-order: $(METRICS_BUILD)/top/pins.txt
+	$(top_pin_order)
+
 # top level, with the flat figures of both levels
 top-metrics: $(METRICS_BUILD)/top/final.figures $(METRICS_BUILD)/top/floorplan.figures $(METRICS_BUILD)/top/pins.txt \
     $(METRICS_BUILD)/bank/final.figures $(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode).timing)
@@ -164,9 +177,7 @@ top-metrics: $(METRICS_BUILD)/top/final.figures $(METRICS_BUILD)/top/floorplan.f
 	$(METRICS) utilization --level dory_ecmp --final $(METRICS_BUILD)/top/final.figures \
 	  --floorplan $(METRICS_BUILD)/top/floorplan.figures --tolerance $(UTILIZATION_TOLERANCE_PCT) \
 	  --report $(METRICS_BUILD)/top/utilization.txt || status=1; \
-	$(METRICS) pin-order --level dory_ecmp --pins $(METRICS_BUILD)/top/pins.txt --order flow/dory_ecmp/pin_order.txt \
-	  --doc doc/pin_order.rst --clock clk --layer $(PIN_LAYER) --track $(PIN_TRACK_UM) \
-	  --report $(METRICS_BUILD)/top/pin_order.txt || status=1; \
+	$(top_pin_order) || status=1; \
 	$(METRICS) clock-tree --arrivals $(FLAT)/func.arrivals --clock core_clk --banks $(BANKS) \
 	  --insertion $(INSERTION_LIMIT_PS) --skew $(SKEW_LIMIT_PS) --report $(METRICS_BUILD)/clock_tree.txt || status=1; \
 	$(METRICS) clock-slew --constraints $(METRICS_CONSTRAINTS) \
@@ -203,10 +214,19 @@ utilization-bad:
 
 pin-order-bad:
 	$(call edge_pins,$(BAD)/pin_order_bad/layout.def,$(bank_metric_lefs),$(METRICS_BUILD)/bad/pins.txt,,)
-	! $(METRICS) pin-order --level pin_order_bad --pins $(METRICS_BUILD)/bad/pins.txt --order $(BAD)/pin_order_bad/pin_order.txt \
-	  --doc $(BAD)/pin_order_bad/pin_order.rst --clock clk --layer $(PIN_LAYER) --track $(PIN_TRACK_UM) \
-	  --report $(METRICS_BUILD)/bad/pin_order.txt > /dev/null
+	! $(call pin_order,pin_order_bad,$(METRICS_BUILD)/bad/pins.txt,$(BAD)/pin_order_bad/pin_order.txt, \
+	  $(BAD)/pin_order_bad/pin_order.rst,$(METRICS_BUILD)/bad/pin_order.txt) > /dev/null
 	$(call expect_miss,$(METRICS_BUILD)/bad/pin_order.txt,neighbours of the written order are not west to east)
+
+# The CI target itself, on the bad case in a folder of its own. The case is read with the cell LEFs
+# alone, since it places no partition.
+TOP_PIN_BAD := $(METRICS_BUILD)/bad/top_pin_order
+top-pin-order-bad:
+	! $(MAKE) --no-print-directory top-pin-order METRICS_BUILD=$(TOP_PIN_BAD) TOP_METRICS_LAYOUT=$(BAD)/pin_order_bad/layout.def \
+	  BANK_LEF= TOP_PIN_ORDER=$(BAD)/pin_order_bad/pin_order.txt TOP_PIN_DOC=$(BAD)/pin_order_bad/pin_order.rst > /dev/null
+	$(call expect_miss,$(TOP_PIN_BAD)/top/pin_order.txt,neighbours of the written order are not west to east)
+	$(call expect_miss,$(TOP_PIN_BAD)/top/pin_order.txt,from the middle of the north edge)
+	$(call expect_miss,$(TOP_PIN_BAD)/top/pin_order.txt,are not on the north edge)
 
 # The flat cases time a small design that the case script writes, under each case's constraints. Its
 # far partition hangs on a trunk net of 0.4 pF.
