@@ -209,10 +209,9 @@ puts "clock trunk: $pads pad buffers at the root"
 
 # Then each bank's stages are padded at their tap up to the mean arrival of its partition's port
 # registers, and each of their leaf nets that is still early on its own (the ungated stage registers,
-# whose branch has no clock gate) is padded ahead of the buffer that drives it. A leaf that shares its
-# net with further buffers, such as a clock gate's own registers, gets a pad of its own that drives its
-# registers; a BUFx2 there gave a leaf of 20 registers 105 ps of slew at the slow corner. A pad is about
-# 20 ps at the slow corner, so taps stop within half a pad of their target.
+# whose branch has no clock gate) is padded first. Leaf pads are BUFx4f, since a BUFx2 gave a leaf of 20
+# registers 105 ps of clock slew at the slow corner, and a pad is about 20 ps there, so taps stop within
+# half a pad of their target.
 proc pad_ahead {net loads cell name} {
   set x 0.0
   set y 0.0
@@ -227,9 +226,8 @@ proc pad_ahead {net loads cell name} {
     -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] -buffer_name $name -net_name $name
 }
 
-# early leaves of a tap's branch, up to its latest leaf or the target if that is earlier, each padded ahead
-# of the buffer that drives it, or by a pad that drives its registers where the net also feeds other
-# buffers (a clock gate's own registers)
+# early leaves of a tap's branch, up to its latest leaf or the target if that is earlier, each by pads
+# that drive only that leaf's registers, so that no clock gate or buffer on the same net moves with them
 proc pad_leaves {corner sinks target name} {
   set leaves 0
   set leaf_loads [dict create]
@@ -238,16 +236,10 @@ proc pad_leaves {corner sinks target name} {
   set target [expr {min($target, $latest)}]
   dict for {net loads} $leaf_loads {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-    set fanout [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
     if {[string match clock_* [get_full_name $driver]]} continue
-    set driver_input [get_pins -quiet [get_full_name $driver]/A]
     set leaf_pads 0
     while {$leaf_pads < 8 && [mean_arrival $corner $loads] < $target - 8.0} {
-      if {[llength $driver_input] && $fanout == [llength $loads]} {
-        pad_ahead [get_nets -of_objects $driver_input] [list $driver_input] $::leaf_pad_cell $name
-      } else {
-        pad_ahead [get_nets -of_objects [lindex $loads 0]] $loads $::leaf_load_pad_cell $name
-      }
+      pad_ahead [get_nets -of_objects [lindex $loads 0]] $loads $::leaf_pad_cell $name
       incr leaf_pads
       incr leaves
       estimate_parasitics -placement
@@ -257,8 +249,7 @@ proc pad_leaves {corner sinks target name} {
 }
 
 set stage_pad_cell BUFx4f_ASAP7_75t_R
-set ::leaf_pad_cell BUFx2_ASAP7_75t_R
-set ::leaf_load_pad_cell BUFx4f_ASAP7_75t_R
+set ::leaf_pad_cell BUFx4f_ASAP7_75t_R
 foreach bank [lsort -integer [dict keys $pins]] {
   set target [expr {[clock_arrival $corner [get_pins u_bank$bank/clk]] + [dict get $inside $corner]}]
   set sinks [dict get $stage_pins $bank]
@@ -279,6 +270,7 @@ foreach bank [lsort -integer [dict keys $pins]] {
 # The port branch is padded at its tap up to the mean arrival of all the top's registers.
 set port_pins {}
 foreach inst [dict keys $::port_registers_found] {
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
   set pin [get_pins -quiet "[$inst getName]/CLK"]
   if {[llength $pin] && [clock_arrival $corner $pin] ne ""} { lappend port_pins $pin }
 }
