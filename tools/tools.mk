@@ -75,3 +75,6 @@ ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
 
 # wire estimates of a level's stages, foretold from the extraction rules
 WIRE_ESTIMATES_TCL := $(abspath tools/wire_estimates.tcl)
+
+# equivalence proofs of single mutants, for survivors of the sign-off draw
+include tools/mutant_proof.mk
