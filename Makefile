@@ -26,11 +26,12 @@ SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 
 check: check-function check-flow
 
-# lock, design, testbench, coverage and mutants at both levels, and the four-state run
+# lock, design, testbench, coverage and mutants at both levels, the four-state run, and the proofs of the
+# top's mutants that change no output
 check-function:
 	$(SIGNOFF) run signoff/ecmp_bank.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/ecmp_bank
 	$(SIGNOFF) run signoff/dory_ecmp.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/dory_ecmp
-	$(MAKE) x-check x-check-bad
+	$(MAKE) x-check x-check-bad mutant-proof mutant-proof-bad
 
 # both levels' flow to GDS, equivalence of each level's final netlist, the routed partition's wires and slack,
 # early sign-off, floorplan and pin-order checks, and the failing cases of the own checks; the top places
