@@ -11,27 +11,23 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # upper mesh over the whole die
-# The drop analysis takes the current of a partition, about 200 mA a rail, into its M6 straps at the
-# partition's centre column, so an M7 pair stands astride that column in every partition: the pitch is a
-# twentieth of the 132.96 um partition pitch, and the offset puts the VSS strap just west and the VDD
-# strap just east of each centre. The pairs take about a fifth of the M7 tracks over the partitions and
-# leave the rest to the south row's stage wires, which cross the north row on M7.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.136 -pitch 6.648 -offset 2.108
-# M8 and M9 carry power only: each rail every 8 um on both layers at the widest strap allowed, the rails
-# 4 um apart. A bump of each rail stands on every fifth strap crossing, which keeps the bumps on their
-# 40 um grid half a pitch apart.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8 -offset 2
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8 -offset 2
+# The partitions draw about 200 mA each through their M6 straps, so M8 and M9 are a dense mesh that the
+# bumps feed directly: each rail every 8 um on both layers, the rails 4 um apart. A bump of each rail then
+# stands on every fifth strap crossing, which keeps the bumps on their 40 um grid half a pitch apart. M7
+# joins the partitions' straps at 5.4 um per pair and leaves the rest of the layer to the south row's
+# stage wires, which cross the north row on it.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8 -offset 2
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8 -offset 2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# The kit's default cuts between M6 and M7, and between M8 and M9, break the via spacing rules. The
-# M6 to M7 cuts stand at the closest pitch that V6 spacing allows (45 nm), 28 at a partition strap.
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+# the kit's default cuts between M6 and M7, and between M8 and M9, break the via spacing rules
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M6 straps join the top's M7
 define_pdn_grid -name partitions -macro -cells {^ecmp_bank$} -halo {2 2 2 2} -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
