@@ -21,36 +21,44 @@ The block builds its own clock distribution. Within it, insertion delay is at
 most 645 ps from ``clk`` to any flop or SRAM clock pin, and skew is at most
 120 ps, both measured flat across the eight partitions and the top.
 
-.. list-table:: Clock arrival targets
+.. list-table:: Clock arrival targets, after the ``clk`` pin
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 15 15 30
 
    * - Point
-     - Planned
-     - Status
-   * - ``core_clk`` at the block's port registers, after the ``clk`` pin
-     - 300 ps, every register within 30 ps of the mean
-     - to be measured on the routed block
-   * - ``core_clk`` at every partition clock pin, after the ``clk`` pin
-     - 150 ps (estimate)
-     - set from the routed partition, measured on the routed block
-   * - ``core_clk`` at a partition's port registers, after its clock pin
-     - 150 ps (estimate)
-     - measured on the routed partition
+     - Slow corner
+     - Fast corner
+     - Measured (make signoff, 0788038)
+   * - ``core_clk`` at the block's port registers, mean
+     - 529 ps
+     - 318 ps
+     - 515.1 to 536.1 ps, and 292.5 to 328.9 ps
+   * - ``core_clk`` at every partition clock pin
+     - 283 ps
+     - 178 ps
+     - 277.9 to 293.3 ps, and 172.2 to 183.8 ps
+   * - ``core_clk`` at a partition's port registers, mean
+     - 518 ps
+     - 308 ps
+     - 509.7 to 525.3 ps, and 301.1 to 312.8 ps
 
-The first row is the target that chip integration must match. The ingress
-pipeline must clock the registers that drive requests and take results at the
-same time as the block's port registers, that is, at the arrival of ``clk`` at
-the block pin plus the measured figure. The port budgets hold only with that
-alignment.
+Every target holds within 30 ps, and the measured figures are flat, with
+extracted parasitics, in all eight placements (``make partition-budgets``). The
+first row is the target that chip integration must match. The ingress pipeline
+must clock the registers that drive requests and take results at the same time
+as the block's port registers, that is, at the arrival of ``clk`` at the block
+pin plus that figure. The port budgets hold only with that alignment. The plan
+had 300 ps, which the routed block does not reach. The typical corner was not
+measured by this check; sign-off's own mean arrival of the top's registers at each
+corner is listed under Measured figures.
 
-One latency target holds for the clock pin of every partition, the same in all
-eight placements. It is taken from the insertion delay of the routed partition,
-and the figures will be filled from the runs. The top's trunk pads the north row
-to match the south row, so that with the partition's own insertion the partition
-port registers also arrive at the block's mean. Top registers on partition paths
-are clocked at that arrival, so hold across the partition boundary sees only
-local skew.
+One latency target holds for the clock pin of every partition, in all eight
+placements. It is the partitions' port-register target less the partition's own
+insertion to its port registers (235.0 ps slow, 129.7 ps fast, partition alone).
+Each bank's stage registers hang on a tap beside its partition's clock pin and
+are padded to its port registers, so hold across the partition boundary sees only
+local skew. Insertion delay reached 590.5 ps at the slow corner against the
+645 ps limit.
 
 Port budgets
 ============
@@ -89,6 +97,23 @@ the mean arrival itself, so the hold budget is 0. The partition's own functional
 constraints leave ``scan_en`` free and time the scan ports, so that its flow
 repairs the shift paths too.
 
+The top's side of these budgets was measured flat in all eight placements, at the
+slow and fast corners in both modes (make signoff, 0788038), and it misses them in
+places, so they do not hold as written yet:
+
+* Input setup, ``func``, slow corner: the top's stage-to-pin paths take up to
+  448.1 ps (``u_bank2/req_gap[13]``) against 355 ps, in six of eight placements.
+  Flat timing across both levels meets these paths, because the partition's side
+  has slack left.
+* Output hold: the return-stage registers are clocked up to 35.5 ps after the
+  partition's port registers (``u_bank7/res_next_hop[3]``, slow corner; 22.6 ps
+  at the fast corner), so the top's side reads below the 0 ps hold budget. Flat
+  hold meets these paths, because the partition's output paths have
+  clock-to-output to spare.
+* ``shift``: the partitions' scan ports, which the block's scan pins reach
+  across the die, take up to 2,774.8 ps against 2.0 ns (``u_bank6/scan_in[1]``).
+  Shift timing across both levels meets them at the 200 MHz shift clock.
+
 Pin order
 =========
 
@@ -104,7 +129,18 @@ Resets
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
 active low and may be asserted at any time, asynchronously. Each must be held
 for at least its minimum length with both clocks running (specification,
-section Minimum reset lengths). The two may be released in any order.
+section Minimum reset lengths).
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum length, both clocks running
+   * - ``rst_n``
+     - 4 core cycles and 2 fabric cycles (4.0 ns at the functional clocks)
+   * - ``hresetn``
+     - 2 fabric cycles (4.0 ns) The two may be released in any order.
 
 * After ``rst_n`` is released, next-hop-down events are accepted at once, and
   ``req_ready`` rises once all eight banks have initialized their flowlet tables.
@@ -157,7 +193,34 @@ Scan and test modes
 The block has 40 scan chains, each with its own input and output pin on the
 north edge. Chains 0 to 31 are the four chains of each partition, 32 to 38 the
 top's core-clock chains and 39 its fabric-clock chain, so no chain crosses
-between clocks. With ``scan_mode`` at 1 the reset synchronizers are bypassed, and
+between clocks. The lengths below were traced from the routed netlists of both
+levels (make signoff, commit 1eb6b09); the top's chains keep their lengths when
+they are walked again after the clock tree.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Flops each
+     - Clock
+   * - 0, 4, 8 ... 28 (first chain of each partition)
+     - 435
+     - ``core_clk``
+   * - the other three chains of each partition
+     - 436
+     - ``core_clk``
+   * - 32
+     - 2,739
+     - ``core_clk``
+   * - 33 to 38
+     - 2,740
+     - ``core_clk``
+   * - 39
+     - 468
+     - ``fabric_clk``
+
+With ``scan_mode`` at 1 the reset synchronizers are bypassed, and
 the resets are controlled from ``rst_n`` and ``hresetn``. Every clock gate takes
 its test enable from ``scan_en``. Chain lengths are reported from the layout.
 
@@ -170,74 +233,203 @@ holds both inputs at 1 and times every scan port, 2.0 ns in and 2.0 ns out.
 Hand-off views
 ==============
 
-``make`` builds the views below from the block's own checkout. The partition is
-routed first, and the top is built and timed against the abstract and the timing
-models written from the routed partition, so the block's views and its clock
-latency targets rest on the routed partition. Their figures will be filled from
-the runs.
+The block is handed off as the views below, written by ``make views`` from the
+routed top and the partition's own views. They are placed in
+``build/views/dory_ecmp``, and the partition's views are copied beside them into
+``build/views/ecmp_bank``. The target reads the layouts as they stand and never
+starts a level's flow, so the top must be routed (``make top-final``) and the
+partition's views written (``make bank-views``) before it is run. Every view is
+written again on each run, which took about a minute on the routed top of run 30.
 
-.. list-table:: Hand-off views
+.. list-table:: Block views
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 38 50
 
    * - View
+     - File
      - Content
    * - GDS
-     - the block, with the eight partitions merged in
+     - ``dory_ecmp.gds``
+     - the routed block, with the partition's layout merged into each of its
+       eight placements
    * - LEF
-     - the block abstract, with its signal pins on the north edge and its supply
-       pins on the top metal
+     - ``dory_ecmp.lef``
+     - the block abstract, with 819 signal pins on M5 at the north edge and the
+       supply pins on M9
    * - Liberty
-     - the block timing model, one file per corner (slow, fast and typical)
+     - ``dory_ecmp_slow.lib``, ``dory_ecmp_fast.lib``, ``dory_ecmp_typical.lib``
+     - the block timing model, one file per corner
    * - Netlist
-     - the routed Verilog netlist, with scan
+     - ``dory_ecmp.v``
+     - the routed Verilog netlist, with the scan chains stitched
    * - SPEF
-     - extracted parasitics, one file per corner
+     - ``dory_ecmp_slow.spef``, ``dory_ecmp_fast.spef``,
+       ``dory_ecmp_typical.spef``
+     - parasitics of the routed top, one file per corner
    * - SDC
-     - constraints per mode (``func`` and ``shift``), with the port budgets
-       referenced to the mean arrival at the port registers
+     - ``dory_ecmp_func_slow.sdc`` and so on, one file for each mode
+       (``func``, ``shift``) and corner
+     - constraints of each mode, with every delay as a plain number
 
-Not signed off yet
-==================
-
-The block is not signed off. The figures below will be filled from the runs,
-and each is an estimate until then. Timing that rests on the typical-only SRAM
-views is derated by 10% and remains an estimate.
-
-.. list-table:: Open figures
+.. list-table:: Partition views
    :header-rows: 1
-   :widths: 45 30 25
+   :widths: 12 38 50
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``ecmp_bank.gds``
+     - the routed partition
+   * - LEF
+     - ``ecmp_bank.lef``
+     - the partition abstract, with its pins on M5 at the north edge and its
+       supply pins on M6
+   * - Liberty
+     - ``ecmp_bank_slow.lib``, ``ecmp_bank_fast.lib``, ``ecmp_bank_typical.lib``
+     - the partition timing model, one file per corner
+   * - Netlist
+     - ``ecmp_bank.v``
+     - the routed netlist, with scan
+   * - SPEF
+     - ``ecmp_bank_slow.spef``, ``ecmp_bank_fast.spef``,
+       ``ecmp_bank_typical.spef``
+     - parasitics of the routed partition, one file per corner
+
+Abstract
+--------
+
+The signal pins are the ports of the routed top, all on M5 at the north edge.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the upper power mesh,
+1.6 um wide with the two rails 4 um apart. The chip's bumps or its own mesh
+connect to these straps. The routed database has no supply ports, so the ports
+on the M9 straps are added while the abstract is written. Every layer from M1 to
+M9 is blocked over the whole die, as in the partition's abstract, so that the
+chip routes nothing across the block.
+
+Timing models
+-------------
+
+Each model is written in a session with only its own corner loaded, together
+with the partition's model of the same corner. With several corners loaded, the
+fast model would take the slow corner's clock-to-output and hide hold misses at
+the chip level. The models are written from the functional constraints with the
+``set_driving_cell`` line removed, because the model would otherwise count the
+driving cell into every arc. The parasitics are the routed top's extraction.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules, so the routed top is extracted once, and
+the same parasitics are delivered for each corner. The three SPEF files are
+therefore identical. The partition's files are delivered in the same way.
+
+Constraints
+-----------
+
+The constraints of each mode are read on the routed top with its parasitics and
+written out again, so that they read without the project's scripts. In the
+project's constraints, every port budget counts from the mean clock arrival at the
+port registers, which is taken from a reference register of each clock. In the
+delivered files, each port delay counts from the clock pin instead. An input's
+delay is its budget plus the arrival at the reference register, and an output's
+delay is its budget less that arrival. Because the arrival depends on the corner,
+one file is written for each mode and corner. Each file names its reference
+registers and their arrivals in its first lines.
+
+A maximum input delay takes the reference's late arrival and a minimum input delay
+its early arrival, as in the project's constraints, so every input is timed
+exactly as there. A maximum output delay takes the early arrival and a minimum
+output delay the late one. The clock path that the reference register shares
+with the launching register then earns no credit, so the outputs are timed more
+pessimistically than with the project's constraints, never less. On the routed
+top of run 30 (route record), in the ``func`` mode, every input port's setup and hold slack was
+unchanged, and the output ports read up to 21 ps worse at the slow corner and up
+to 32 ps worse at the fast corner. The ``shift`` mode and the typical corner were
+not compared.
+
+The reference arrivals that the files use are listed under Measured figures.
+
+Checks
+------
+
+``make views`` fails unless every view below passes its check. ``make
+views-bad`` shows that each check fails on a view that breaks its rule.
+
+.. list-table:: View checks
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - View
+     - Rule
+     - Bad case
+   * - GDS
+     - one top cell ``dory_ecmp``, with ``ecmp_bank`` placed eight times and as
+       large as the partition abstract
+     - an empty ``ecmp_bank`` placed seven times, written by the case's script
+   * - LEF
+     - every signal pin has a shape, and every shape is on M5 and reaches the
+       north edge. ``VDD`` and ``VSS`` both exist and lie on M9 alone, without
+       vias
+     - an abstract with a pin on the south edge, a pin on M4, a pin without a
+       shape, a supply strap on M8 and a supply via
+   * - SDC
+     - every line is an SDC command, nothing names a file or the project's
+       helper, both clocks are created, and input and output delays are plain
+       numbers
+     - the project's own ``func`` constraints
+
+Measured figures
+================
+
+The block is not signed off: the partition passes its whole sign-off, and the
+top's sign-off is open on the items listed in ``signoff/pending``. The figures
+below come from one run of ``make signoff`` on a clean checkout of commit 0788038;
+flat figures are the project's own checks across both levels with extracted
+parasitics, the rest are the sign-off command's. Timing rests on the SRAMs'
+typical-only views, derated by 10%, so it remains an estimate.
+
+.. list-table:: Measured figures
+   :header-rows: 1
+   :widths: 40 25 35
 
    * - Item
      - Target
      - Measured
-   * - Setup and hold, flat across both levels, slow and fast corners
+   * - Setup, flat across both levels, slow corner
      - no violation
-     - from the runs
+     - -17.3 ps at ``res_valid[2]``, 87.6 ps in all (missed)
+   * - Hold, flat, slow and fast corners, both modes
+     - no violation
+     - +6.6 ps slow, +12.1 ps fast (met)
+   * - Setup and hold of the top, sign-off
+     - no violation
+     - @SO_SLACK@
    * - Insertion delay, ``clk`` to any clock pin
      - at most 645 ps
-     - from the runs
+     - 590.5 ps slow, 379.7 ps fast (met)
    * - Skew, flat across every partition instance and the top
      - at most 120 ps
-     - from the runs
-   * - Port-register arrival after ``clk``
-     - 300 ps planned, within 30 ps
-     - from the runs
-   * - Partition clock pin latency
-     - the same for all eight, from the routed partition
-     - from the runs
+     - 142.4 ps slow (missed), 112.4 ps fast; 83.4 ps in each partition
    * - Hold buffers
      - under 7% of cell area
-     - from the runs
+     - 3.41% of the top's, 3.54% flat, 3.61% of the partition's (met)
    * - SLVT cells
      - at most 25% of cells
-     - from the runs
+     - 13.5% of the top's, 16.1% of the partition's (met)
    * - Static IR drop, partition and top
      - 0.7% and 2.3% per rail
-     - from the runs
+     - 0.475% in the partition; @SO_IR@ at the top
    * - Die outline
      - near 1.8:1, fixed at RTL freeze
      - 632.016 x 351.000 um (1.80:1)
-   * - Routed north edge against the pin order
-     - exact match
-     - from the runs
+
+The two drops add for a cell inside a partition, since each level is analyzed on
+its own: the partition from its supply pins and the top from the bumps to the
+partition pins. The 3% per rail of the specification is split 0.7% to the
+partition and 2.3% to the top (specification, section IR drop).
+
+The flat skew at the slow corner is set by two registers of bank 6's queue
+(``g_queue[6].u_queue.issue_valid`` at 590.5 ps and ``issue_read`` at 579.5 ps)
+against the partitions' SRAM clock pins (448.1 ps); every other register of the
+top arrives between 495.9 and 560 ps.

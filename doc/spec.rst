@@ -829,24 +829,66 @@ partitions' M6 straps.
 Clock distribution
 ==================
 
-The top builds its own trunk from ``clk`` to the eight partition clock pins. It
-is balanced so that every partition clock pin sees the same latency within a few
-picoseconds at each corner, with the north row padded to match the south row.
-One clock latency target holds for every partition clock port. Top registers on
-partition paths are clocked at the arrival of the partition port registers, so
-hold between top flops and partition port flops sees only local skew.
+The top builds its own trunk from ``clk`` to the eight partition clock pins.
+Every pin sees the same path (root, half, column, branch and pin buffer, RVT)
+with the same wire lengths, on M6 and M7 at twice the default spacing, so that
+no branch takes more coupling than another. Each bank's stage registers hang on a
+tap beside its partition's clock pin, fed from the same branch and padded to the
+mean arrival of the partition's port registers, so that hold between the stages
+and the partition sees only local skew at every corner.
+
+The top's port registers (those that an input port reaches, or that reach an
+output port, through logic alone, with the clock gates of such registers) hang on
+a tap of their own at the clock port, padded to the mean arrival of all the top's
+registers, which the port budgets count from. The rest of the top's registers are
+on the tree builder's register tree, held to 30 ps of skew, whose root is padded
+until its registers meet the partitions' port registers at the slow corner. Early
+leaves under every tap are padded before the tap itself, each by pads that drive
+only that leaf's registers.
 
 Insertion delay is at most 645 ps from ``clk`` to any flop or SRAM clock pin, and
 skew at most 120 ps, both measured flat across all eight instances and the top.
-The flowlet SRAM clocks may arrive earlier than the flops, inside that window.
-SRAM clock pins are hung on the register tree rather than on a tree of their own.
+Inside a partition the SRAM clock pins hang on the register tree and arrive up to
+83 ps before its flops (20 ps among the flops), so the flat skew is that window
+plus the spread of the top's registers and of the partition pins.
 
-The block's port registers are clocked at the arrival target derived under Port
-delays. The partition trunk is planned at 150 ps from ``clk`` to each partition
-clock pin, and the partition's own insertion to its port registers at 150 ps, so
-partition port registers arrive at the same mean as the block's. Both figures
-are estimates. The partition's latency target is taken from the routed partition
-(integration notes, section Clocks).
+Clock arrival targets
+---------------------
+
+The port budgets of both levels count from the mean arrival of ``core_clk`` at
+their port registers, so each arrival is published with a tolerance.
+
+.. list-table:: Arrival of ``core_clk`` after the ``clk`` pin
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Point
+     - Slow corner
+     - Fast corner
+     - Tolerance
+   * - The block's port registers, mean
+     - 529 ps
+     - 318 ps
+     - 30 ps
+   * - Each partition's clock pin
+     - 283 ps
+     - 178 ps
+     - 30 ps
+   * - Each partition's port registers, mean
+     - 518 ps
+     - 308 ps
+     - 30 ps
+
+The figures are those of the routed block of commit 0788038, measured flat with
+extracted parasitics in all eight placements (``make partition-budgets``). The
+partition clock pins arrived from 277.9 to 293.3 ps at the slow corner and from
+172.2 to 183.8 ps at the fast one. The partition's own insertion to its port
+registers is 235.0 and 129.7 ps (partition alone), which gives the third row from
+the second. The block's port registers arrived from 515.1 to 536.1 ps and from
+292.5 to 328.9 ps, within 30 ps of their mean at both corners. The top aligns its
+register tree to the partitions' port registers at the slow corner only, so at the
+fast corner the block's port registers come about 10 ps after the partitions'.
+The typical corner was not measured by the project's check.
 
 Sizes and margins
 =================
@@ -1021,6 +1063,12 @@ together.
 The ingress pipeline, which drives the requests and takes the results, must clock
 its own port registers at the same time as this block's. The target given to
 chip integration is therefore the arrival of ``core_clk`` at the port registers,
-planned at 300 ps after the ``clk`` pin, all within 30 ps of their mean. The
-insertion and skew limits hold as well. The figure will be replaced by the one
-measured on the routed block.
+given with its tolerance under Clock arrival targets. The plan had 300 ps, which
+a trunk to eight partitions across a 632 um die does not reach inside the
+insertion limit; the routed figure replaces it.
+
+Input hold is timed from the reference register's early arrival to the port
+register's late one, and the timer gives no reconvergence credit between the two,
+so the 5% derates on about 500 ps of clock path cost about 50 ps at the slow corner
+and 30 ps at the fast one. Every input therefore needs some hold padding even
+with its port register exactly at the mean.

@@ -29,6 +29,8 @@ top, run 28, stage taps    82191a4   GDS          -30.3      -10,799    -46.3   
 top, run 29, gate stitch   c6a0fae   route        -193.4 rt. -47,148    -15.0 rt.      4,483 tracks     n/a       n/a                     dory_ecmp_route
 top, run 30                c6a0fae   GDS          -26.2      -6,533     +1.4           3,480 tracks     0 router  15,804 um2              dory_ecmp_route
 top, make signoff          1eb6b09   sign-off     -14.5      -1,333     +3.0           3,480 tracks     0 DRC     15,804 um2              dory_ecmp_signoff
+top, run 32, estimates     7b69aba   sign-off sub -19.0      -19        met            3,361 tracks     0 router  14,871 um2              dory_ecmp_route
+top, run 33, port branch   8bc708f   sign-off sub -35.4      -194       +10.8          3,256 tracks     0 router  14,639 um2              dory_ecmp_route
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -40,6 +42,11 @@ chains stitched gate by gate; it was stopped in the routed repair, and its figur
 design's before repair (rt.). Runs 28 and 30 are flat across both levels with extracted parasitics. The rows named make signoff
 are the sign-off command's figures from one run of ``make signoff`` on a clean checkout, whose top
 repeated run 30.
+
+Runs 32 and 33 were made on working trees that the commits named then took in (run 32 with a trunk of
+twice the wire width, which 8738344 took back), and judged by the sign-off command's slack and
+electrical checks alone (sign-off sub) and by the project's flat checks. Run 33 ran without the power
+grid of 556111c.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).

@@ -176,3 +176,132 @@ up to 20 ps at the slow corner. About 3,500 of the top's hold cells sit on ``req
 share of hold cells (10.2% against 7%) comes mostly from scan links between clock gates' branches
 and from these inputs. Flat skew misses at the slow corner because the top's own registers spread
 over 107 ps, from 520.5 to 627.2 ps.
+
+Runs 31 to 35: the input reference, estimates that foretell extraction, and the tree's branches
+-----------------------------------------------------------------------------------------------
+
+The -14.5 ps of the make signoff run on 1eb6b09 were all on ``req_key`` and ``down_next_hop``.
+Its worst path (``req_key[441]`` into ``u_ingress.port_key[441]``, slow corner) reads::
+
+   0.5855   u_gap_table.select_low[0][0][11]/CLK   reference register, late
+   0.8705   input external delay (285 ps)
+   1.1855   data arrival, after eight cells (hold21164 ... hold48941)
+   1.2126   u_ingress.port_key[441]/CLK, early (709 ps later)
+   0.0000   clock reconvergence pessimism
+
+The port budgets count from the reference register that at_mean_arrival picks, the one nearest the
+mean arrival at every corner. The input path launches at that register's late arrival and the port
+register captures at its own early arrival, and the timer gives no reconvergence credit between them,
+so the 5% derates on about 540 ps of unshared clock path cost 54 ps at the slow corner and 31 ps at the
+fast one, for setup and hold alike. The 77 ps of run 28 (46 ps at the fast corner) is that derate window
+plus the port register's own offset from the mean, measured late against early. The sign-off
+``clocks`` window holds each port register's mean arrival, the midpoint of early and late, within
+35.45 ps of the mean (5% of 709 ps, more than the 30 ps floor). On 1eb6b09 the port registers were
+within 14.6 ps at SS, 18.9 ps at TT and 22.8 ps at FF, so that check passed while the derated
+figure read 77 ps.
+
+The padding itself came from the global route. On run 30's layout, with the flow's own two-corner
+session, ``req_key[441]`` had three hold cells after the tree's repair and met hold at the fast corner
+by 24.4 ps on placement estimates. Global-route estimates then read the long clock nets 45 to 55%
+heavier than their extracted wires (``clknet_1_0__f_clk`` 49.7 fF against 35.1 fF,
+``clknet_2_1_0__021088_`` 38.2 against 24.6 fF), which put the ingress's port registers 100 ps later
+and the reference 57 ps later than the routed tree at the fast corner. The repair there removed 4,235
+buffers for setup and inserted 10,657 hold cells, four more on ``req_key[441]``, which the routed
+design did not need: its hold slack there was 75.7 ps at the fast corner and 188.9 ps at the slow one.
+
+Run 31 gave the global route a negative hold margin and held the tree's hold cells; it was stopped
+after two minutes for run 32, which removes the cause instead. From run 32 on, every stage of the top
+estimates its wires from the extraction rules (``tools/README.rst``); on run 30's guides the same nets
+then read 33.6 and 23.8 fF at global route and 33.2 and 23.1 fF at placement. Run 32 also gave the
+trunk wires twice the width and spacing.
+
+Run 32 halved the hold cells (4,857 at the tree, 4,921 at global route), met setup in the flow's
+routed repair (+1.5 ps) and missed sign-off setup by 19.0 ps at one endpoint. But its trunk's M6
+branches routed 45% heavier than estimated (``clock_trunk_root_out`` 64.7 fF against 43.2 fF): the
+router tapered the wide wires. The partitions came 70 ps later than the tree was balanced for, and the
+stage registers, padded to them, reached 668 ps (insertion over 645 ps, flat skew 185.8 ps).
+
+Run 33 kept the trunk at twice the spacing only, and added the rest of this record's changes: the
+top's port registers on a branch of their own at the clock port, padded to the mean of all the top's
+registers; early leaves of every tap padded before the tap; the top's chains walked again leaf by
+leaf after the tree (18,344 of 19,639 links then join flops of one leaf, 6,574 before, for 26% more
+link wire); and the scan enable as a planned tree of 1,308 held buffers. The top's registers then
+lay within 499 and 539 ps at the slow corner for 90% of them, the partitions from 454 to 558 ps, and
+hold cells fell to 3.23% of the top's area. One fault remained: the port branch counted the result
+gate itself as a port register and padded it six times with its leaf, so the 72 result registers came
+at 642 to 664 ps and set both the insertion (664.4 ps) and the flat skew (210.6 ps). Run 35 repeated
+the tree stage with that fixed and with leaf pads that drive only their own registers: the result
+registers read 527 ps against a mean of 510 ps on placement estimates.
+
+============================================  ====================  ====================  ====================
+Figure                                        Run 30                Run 32                Run 33
+============================================  ====================  ====================  ====================
+Hold cells inserted at tree / global route    8,587 / 10,657        4,857 / 4,921         3,694 / 2,002
+Global-route overflow                         3,480 tracks          3,361 tracks          3,256 tracks
+Setup after routed repair (flow)              -18.5 ps              +1.5 ps               -22.5 ps
+Sign-off setup, func, SS                      -14.5 ps, 229 ends    -19.0 ps, 1 end       -35.4 ps, 16 ends
+Sign-off hold, worst                          +3.0 ps               met                   +10.8 ps
+Sign-off data slew over 320 ps, SS            289 pins              148 pins              5 pins
+Flat setup, func, slow                        -26.2 ps              -24.5 ps              -22.7 ps
+Flat hold, fast                               +1.4 ps               -14.1 ps              +12.0 ps
+Insertion, flat, slow                         627.2 ps              668.0 ps              664.4 ps
+Skew, flat, slow / fast                       146.3 / 111.2 ps      185.8 / 132.5 ps      210.6 / 108.0 ps
+Hold cells, share of the top's area           10.18%                5.95%                 3.23%
+============================================  ====================  ====================  ====================
+
+Run 33's sign-off setup misses lie on paths from the strip down to the middle channel, such as
+``g_queue[4].u_queue.issue_sig[9]`` into ``g_stage[4].u_bank_stage.req_sig[9]``, and from the channel
+up to the landing registers (``g_stage[7].u_return_stage.parity_error`` into
+``landed_parity_error[7]``, 450 ps of repeaters). In runs 28 to 32 the stage registers were clocked
+30 to 80 ps after the top's registers, which hid these paths' length; aligned to the partitions'
+port registers they now carry the crossing alone.
+
+The global route's overflow lies almost whole in the middle channel: of run 30's 3,470 tracks,
+3,392 are horizontal at y 140 to 160 um, at x 160 to 180, 280 to 320, 400 to 480 and 560 to 580 um
+(``congestion.rpt``). Its nets are repeater chains of the table-write data into the south row's
+``tbl_data`` pins and the south stages' request and result nets. The strip carries under 30 tracks
+of it, so moving the AHB and down-list units into the die's sides (as run 22 did, which overflowed by
+241,904 tracks) would not relieve it, and that was not tried again.
+
+Run 36: the power grid over the partitions, taken back
+--------------------------------------------------------
+
+The first make signoff of this series, on 8b7876d, carried the grid of 556111c: an M7 pair (0.544 um
+straps 0.136 um apart) astride every partition's centre every 6.648 um, V6 arrays of 28 cuts at a
+0.078 um pitch, and 2.0 um M8 and M9 straps. On the sign-off layout of 1eb6b09 with only the grid
+rebuilt, the drop analysis read 2.19% on VDD and 2.16% on VSS (3.20% and 3.19% before), with the M7
+share over the partitions at 21.9% against 26.7%. In the flow the top's global route then overflowed
+by 4,233 tracks (run 33, with the older grid: 3,256), the routed design missed setup by 938 ps before
+repair (run 33: 118 ps), and the repair's first round left 10,130 router violations and was undone.
+The run was stopped there and the grid taken back (0788038); the cause was not found in the time, so
+the drop stays open with the mesh of a61f6a9.
+
+Run 37: make signoff on 0788038
+-------------------------------
+
+Run 37 is the top of the make signoff run on a clean checkout of 0788038: run 33 with the port
+branch's fault removed (run 35) and the power grid of a61f6a9. From synthesis to GDS the top took
+35 minutes, beside the partition's sign-off. The tree's repair inserted 3,815 hold cells and the
+global route's 2,066; the global route overflowed by 2,656 tracks and still runs with
+``-allow_congestion``; the detailed route ended with no violation, and the routed repair at setup
++0.4 ps and hold 12.0 ps (flow's figures). The top's registers arrived between 495.9 and 590.5 ps at
+the slow corner, all but two of bank 6's queue registers below 560 ps.
+
+======================================  ====================  ====================
+Figure (own checks, flat)               Run 33                Run 37
+======================================  ====================  ====================
+Global-route overflow                   3,256 tracks          2,656 tracks
+Setup after routed repair (flow)        -22.5 ps              +0.4 ps
+Flat setup, func, slow                  -22.7 ps, -111.5 ps   -17.3 ps, -87.6 ps
+Flat hold, slow / fast                  +23.6 / +12.0 ps      +6.6 / +12.1 ps
+Insertion, flat, slow / fast            664.4 / 379.6 ps      590.5 / 379.7 ps
+Skew, flat, slow / fast                 210.6 / 108.0 ps      142.4 / 112.4 ps
+Hold cells, share of the top's area     3.23%                 3.41%
+SLVT share of the top's cells           15.1%                 13.5%
+======================================  ====================  ====================
+
+The flat setup misses are on result outputs (``res_valid[2]`` -17.3 ps, then ``res_next_hop``),
+whose budget counts from the mean arrival over both levels' registers when the design is read
+flat; the partitions' registers pull that mean earlier than the top's own. The flat skew at the slow
+corner is bank 6's ``issue_valid`` (590.5 ps) and ``issue_read`` (579.5 ps) against the partitions'
+SRAM clock pins (448.1 ps); without those two registers it would read 112 ps.

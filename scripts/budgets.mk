@@ -9,11 +9,11 @@ BUDGET_BANK_NETLIST ?= $(BANK_VIEWS)/ecmp_bank.v
 budget_bank_spef = $(BANK_VIEWS)/$(1).spef
 budget_libs = $(call corner_libs,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))) $(sram_libs)
 
-# Arrival of core_clk after the clk pin: corner, target and tolerance in ps. The port registers of
-# every partition arrive at the block's published figure, and the clock pin leads it by the
-# partition's own insertion to its port registers (235, 130 and 168 ps).
-PARTITION_PORT_REGISTERS_PS := slow 540 30 fast 310 30 typical 395 30
-PARTITION_CLOCK_PIN_PS := slow 305 30 fast 180 30 typical 227 30
+# Arrival of core_clk after the clk pin: corner, target and tolerance in ps, as the specification
+# derives them (Clock arrival targets). The clock pin leads the partition's port registers by the
+# partition's own insertion to them (235.0 ps slow, 129.7 ps fast). The typical corner is not timed here.
+PARTITION_PORT_REGISTERS_PS := slow 518 30 fast 308 30
+PARTITION_CLOCK_PIN_PS := slow 283 30 fast 178 30
 
 # the block's port registers, reported beside the published figure
 BUDGET_BLOCK_PORTS := req_* res_* down_*
