@@ -136,16 +136,24 @@ proc trace_chain {block chain successor} {
     set inst [dict get $successor $inst]
     lappend order $inst
   }
+  # The new last flop takes over the scan output below the first buffer that also drives other loads,
+  # since repair may have buffered the old last flop's output for its function and the scan output alike.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set net [$output getNet]
   set connection $output
+  set own 1
   while 1 {
     set driver [net_driver $net]
     if {$driver eq ""} { error "scan restitch: scan_out\[$chain\] has no driver" }
     set inst [$driver getInst]
     if {![is_buffer $inst]} break
-    set connection [$inst findITerm A]
-    set net [$connection getNet]
+    set sinks [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$own && $sinks == 1} {
+      set connection [$inst findITerm A]
+    } else {
+      set own 0
+    }
+    set net [[$inst findITerm A] getNet]
   }
   if {$inst ne [lindex $order end]} {
     error "scan restitch: scan_out\[$chain\] is driven from [$inst getName], not from the chain's last flop"
