@@ -383,8 +383,12 @@ Measured figures
 ================
 
 The block is not signed off: the partition passes its whole sign-off, and the
-top's sign-off is open on the items listed in ``signoff/pending``. The figures
-below come from one run of ``make signoff`` on a clean checkout of commit 0788038;
+top's sign-off is open on the items listed in ``signoff/pending``. In the run of
+``make signoff`` on 0788038 the top's netlist was not equal to the RTL at the scan
+outputs' functional loads, a fault of the scan restitch that the next commit
+removes (sign-off record), so the figures below describe that layout and its
+clock tree rather than a signed-off netlist. They come from that run, on a clean
+checkout of commit 0788038;
 flat figures are the project's own checks across both levels with extracted
 parasitics, the rest are the sign-off command's. Timing rests on the SRAMs'
 typical-only views, derated by 10%, so it remains an estimate.
@@ -404,7 +408,7 @@ typical-only views, derated by 10%, so it remains an estimate.
      - +6.6 ps slow, +12.1 ps fast (met)
    * - Setup and hold of the top, sign-off
      - no violation
-     - @SO_SLACK@
+     - setup -4.3 ps at one endpoint, hold met in both modes (missed)
    * - Insertion delay, ``clk`` to any clock pin
      - at most 645 ps
      - 590.5 ps slow, 379.7 ps fast (met)
@@ -419,7 +423,7 @@ typical-only views, derated by 10%, so it remains an estimate.
      - 13.5% of the top's, 16.1% of the partition's (met)
    * - Static IR drop, partition and top
      - 0.7% and 2.3% per rail
-     - 0.475% in the partition; @SO_IR@ at the top
+     - 0.475% in the partition; 3.20% on VDD and 3.19% on VSS, from the run on 1eb6b09 with the same grid (missed) at the top
    * - Die outline
      - near 1.8:1, fixed at RTL freeze
      - 632.016 x 351.000 um (1.80:1)

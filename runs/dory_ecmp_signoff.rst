@@ -120,3 +120,42 @@ SLVT, both scan shifts (40 chains through both levels) and the four-state run, a
 top's hold cells (10.18% of its cell area against 7%), flat skew at the slow corner (146.3 ps
 against 120) and flat setup (-26.2 ps, TNS -6.5 ns); flat hold passes in both modes (+1.4 ps at the
 fast corner).
+
+make signoff on 0788038
+-----------------------
+
+The second make signoff, on a clean checkout of 0788038, took the partition to SIGNOFF PASS again
+(28 checks, setup +11.0 ps, hold +14.8 ps, 139.7 mW, drop 0.475%), and the top to GDS in 35 minutes.
+The top's whole sign-off was stopped after 18 minutes, once these lines had come in:
+
+.. code-block:: text
+
+   FAIL  equiv      fail registers: 1 of 19655 registers' next states differ from the
+                    synthesised netlist: u_reorder.g_fifo[5].result[5]
+   FAIL  gatesim    13 of 24 items passed
+   OPEN  ir         error run: the workload test=workload,seed=1 fails on the final netlist
+   OPEN  slack      fail setup/func/SS: -0.004323 ns, g_queue[4].u_queue.issue_set[2] to
+                    g_stage[4].u_bank_stage.req_set[2]; 1 of 41340 endpoints miss
+   FAIL  electrical 13 of 14 items passed: nothing fails under the pending row
+                    dory_ecmp:electrical: remove the row
+
+The project's own equivalence check (``make top-eq``) found the routed netlist different at
+``u_bank4.tbl_addr[4]`` as well, and proved the placed netlist (3_place) equal and the tree's (4_cts)
+different. The cause was the scan restitch: it moved the scan output to each chain's new last flop at
+the input of the first buffer above the port, and where repair had buffered the old last flop's
+output for its function and the scan output alike (chain 33 ended on
+``g_stage[4].u_bank_stage.tbl_addr[4]``), that buffer's functional loads followed the new last flop.
+The restitch now moves the scan output only below the first buffer that drives other loads.
+
+Every other check that finished passed: lock, design, bench, coverage, crossings, structure,
+placement, size, parasitics, grid, corners and macros. Electrical met every limit in every mode and
+corner; it failed only because the pending list still named it. The clocks, drc, lvs, routing,
+power and the remaining checks were not run on this netlist.
+
+The project's own checks on the same layout: flat setup -17.3 ps (87.6 ps in all) on result outputs
+and flat hold met at both corners; insertion 590.5 ps; flat skew 142.4 ps at the slow corner and
+112.4 ps at the fast one; hold cells 3.41% of the top's area (3.54% flat); SLVT 13.5%; utilization,
+pin order, the top's scan shift through all 40 chains, the scan-enable tree check, the partition's
+checks and the four-state run passed; the partition budgets missed in 64 places (integration notes,
+section Port budgets). These figures rest on a netlist that the restitch had made unequal to the RTL
+in the scan outputs' functional loads; the clock tree and the wires are those of the flow as it is.
