@@ -31,6 +31,9 @@ top, run 30                c6a0fae   GDS          -26.2      -6,533     +1.4    
 top, make signoff          1eb6b09   sign-off     -14.5      -1,333     +3.0           3,480 tracks     0 DRC     15,804 um2              dory_ecmp_signoff
 top, run 32, estimates     7b69aba   sign-off sub -19.0      -19        met            3,361 tracks     0 router  14,871 um2              dory_ecmp_route
 top, run 33, port branch   8bc708f   sign-off sub -35.4      -194       +10.8          3,256 tracks     0 router  14,639 um2              dory_ecmp_route
+top, run 36, grid          8b7876d   route        -938 rt.   -339,521   +3.1 rt.       4,233 tracks     10,130 rt n/a                     dory_ecmp_route
+top, make signoff          0788038   sign-off     -4.3       -4         met            2,656 tracks     0 router  14,451 um2              dory_ecmp_signoff
+partition, make signoff 2  0788038   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -47,6 +50,11 @@ Runs 32 and 33 were made on working trees that the commits named then took in (r
 twice the wire width, which 8738344 took back), and judged by the sign-off command's slack and
 electrical checks alone (sign-off sub) and by the project's flat checks. Run 33 ran without the power
 grid of 556111c.
+
+Run 36 was stopped in the routed repair, whose first rounds were undone for the router violations
+they left (rt. marks the routed figures before repair). The top of make signoff on 0788038 is run 37;
+its sign-off was stopped after the equivalence and gate-level checks failed on a netlist that the scan
+restitch had made unequal to the RTL (fixed in 56b9b8d), so no DRC count comes from it.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).
