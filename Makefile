@@ -41,7 +41,7 @@ check-flow:
 	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early bank-scan-shift bank-scan-shift-bad
 	$(MAKE) -j2 top-final top-early check-bank-layout
 	$(MAKE) -j2 top-scan-shift top-eq TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb
-	$(MAKE) -j1 top-check top-check-bad top-pin-order top-pin-order-bad top-scan-enable-check top-scan-enable-check-bad \
+	$(MAKE) -j1 top-check top-check-bad top-pin-order top-pin-order-bad top-scan-enable-check-bad \
 	  views-bad partition-budgets-bad
 
 # the routed partition's own checks, beside the top's flow, which needs only the partition's views
@@ -54,7 +54,8 @@ check-bank-layout:
 # checks of what the command does not measure. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := bank-final bank-views bank-eq top-final top-eq views
-SIGNOFF_SCRIPTS := bank-metrics top-metrics flat-timing partition-budgets bank-scan-shift top-scan-shift x-check
+SIGNOFF_SCRIPTS := bank-metrics top-metrics flat-timing partition-budgets top-scan-enable-check bank-scan-shift top-scan-shift \
+  x-check
 signoff:
 	$(MAKE) -j1 $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_OUT)
