@@ -1,2 +1,2 @@
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args -case_ports
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args -case_ports

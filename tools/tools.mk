@@ -70,7 +70,7 @@ prove_layout = mkdir -p $(2) && \
 # settings of the layout program that the flow's variables lack, for a level's flow command line
 # $(call cts_skew_bound,PS): the tree builder spends skew on timing unless a bound is given
 cts_skew_bound = -max_skew $(1)
-# after detailed routing: repair on extracted wires, to the hold margin in ROUTED_HOLD_MARGIN
+# after detailed routing: repair on extracted wires, to ROUTED_SETUP_MARGIN and ROUTED_HOLD_MARGIN
 ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
 
 # wire estimates of a level's stages, foretold from the extraction rules
