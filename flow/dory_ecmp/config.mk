@@ -74,6 +74,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # routed top, which is more than the 6 ps by which flat timing reads a partition's port registers worse
 # than its timing view does.
 export ROUTED_HOLD_MARGIN = 12
+# Sign-off read setup 4.7 ps (run 37) and 12.9 ps (run 33) below the repair's own figure on the same
+# routed top, so the repair aims above zero by more than either.
+export ROUTED_SETUP_MARGIN = 15
 
 # final layout, with the partition's own GDS merged in
 export ADDITIONAL_GDS = $(BANK_GDS)

@@ -26,8 +26,9 @@ set port_fanout 4
 # The tree is built once the clock tree is in, ahead of a legalization. Built after global placement,
 # its leaves broke apart when the first legalization moved some flops by up to 44 um and the clock
 # tree builder moved clock gates by more than 100 um. Leaves are cut this much below their span for
-# the legalizer to fit the new buffers in among the flops (um).
-set legalizer_allowance 2
+# the legalizer to fit the new buffers in among the flops (um). With 2 um, the tree stage's last
+# legalization stretched one leaf 4.8 um past its cut.
+set legalizer_allowance 6
 
 # loads of scan_en, with the buffers that earlier steps put in front of them taken out
 set port [$block findBTerm scan_en]

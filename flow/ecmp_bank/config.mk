@@ -59,4 +59,5 @@ export SETUP_SLACK_MARGIN = 0
 export POST_GLOBAL_ROUTE_TCL = $(BANK_SCRIPTS)/global_route.tcl
 
 # detailed route: hold checked again on extracted wires, to the margin that flat timing needs
+export ROUTED_SETUP_MARGIN = 0
 export ROUTED_HOLD_MARGIN = 6
