@@ -1058,7 +1058,10 @@ not from the edge at the ``clk`` pin. A result output then has
 the pin, whatever the insertion delay. A request input has 709 - 21 - 285 =
 403 ps from the pin to its port register, and an event input 298 ps. Input hold
 is checked against the same mean, so the port registers must arrive close
-together.
+together. The mean is taken over the block's own registers, with the partitions
+read as their timing views, and flat timing across both levels counts from the
+same reference register, since the partitions' registers would otherwise pull
+the mean toward their own arrival.
 
 The ingress pipeline, which drives the requests and takes the results, must clock
 its own port registers at the same time as this block's. The target given to

@@ -53,6 +53,16 @@ proc read_parasitics {} {
 # set are timed right only once the parasitics are read again.
 read_parasitics
 set ::clock_tree_built 1
+set references {}
+if {$::env(FLAT_REFERENCE) ne ""} {
+  set file [open $::env(FLAT_REFERENCE)]
+  foreach {clock pin} [read $file] {
+    set ::block_reference($clock) $pin
+    lappend references $clock $pin
+  }
+  close $file
+  if {![llength $references]} { error "$::env(FLAT_REFERENCE) names no reference register" }
+}
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
@@ -82,6 +92,7 @@ foreach line [split $annotation \n] {
 set summary [open $out/$mode.timing w]
 puts $summary "mode $mode"
 puts $summary "sdc $::env(FLAT_SDC)"
+puts $summary "references $references"
 puts $summary "top_netlist $::env(FLAT_TOP_NETLIST)"
 puts $summary "top_parasitics $::env(FLAT_TOP_PARASITICS) $::env(FLAT_TOP_SPEF)"
 puts $summary "bank_netlist $::env(FLAT_BANK_NETLIST)"

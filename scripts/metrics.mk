@@ -65,7 +65,7 @@ metrics-always:
 need = for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 
 .PHONY: bank-metrics top-metrics flat-timing metrics-bad
-.PHONY: hold-buffers-bad slvt-bad utilization-bad pin-order-bad clock-tree-bad clock-slew-bad flat-timing-bad
+.PHONY: hold-buffers-bad slvt-bad utilization-bad pin-order-bad clock-tree-bad clock-slew-bad flat-timing-bad flat-reference-bad
 
 # figures and pins of a layout
 # $(call cell_figures,LAYOUT,LEFS,FIGURES[,CORE_AREA])
@@ -141,17 +141,27 @@ $(FLAT)/top.v: metrics-always
 	  $(if $(TOP_FLAT_SPEF),none,$(TOP_METRICS_PARASITICS)),$@,$(FLAT)/top.spef)
 
 # one session a mode, both corners, the partition's netlist and parasitics under every instance
-# $(call flat_session,MODE,SDC,TOP_NETLIST,TOP_SPEF,TOP_PARASITICS,BANK_NETLIST,BANK_SPEF,BANKS,OUT,CLOCK_SLEWS)
+# $(call flat_session,MODE,SDC,TOP_NETLIST,TOP_SPEF,TOP_PARASITICS,BANK_NETLIST,BANK_SPEF,BANKS,OUT,CLOCK_SLEWS[,REFERENCE])
 flat_session = mkdir -p $(strip $(9)) && env FLAT_MODE=$(strip $(1)) FLAT_SDC=$(strip $(2)) FLAT_TOP=dory_ecmp \
   FLAT_PARTITION=ecmp_bank FLAT_TOP_NETLIST=$(strip $(3)) FLAT_TOP_SPEF=$(strip $(4)) FLAT_TOP_PARASITICS=$(strip $(5)) \
   FLAT_BANK_NETLIST=$(strip $(6)) FLAT_BANK_SPEF=$(strip $(7)) FLAT_BANKS='$(strip $(8))' FLAT_BANK_CLOCK_PINS=clk \
   FLAT_CLOCK=core_clk FLAT_MACROS='$(SRAM_MACROS)' FLAT_SLOW_LIBS='$(slow_libs) $(sram_libs)' \
-  FLAT_FAST_LIBS='$(fast_libs) $(sram_libs)' FLAT_OUT=$(strip $(9)) FLAT_CLOCK_SLEWS=$(strip $(10)) \
+  FLAT_FAST_LIBS='$(fast_libs) $(sram_libs)' FLAT_OUT=$(strip $(9)) FLAT_CLOCK_SLEWS=$(strip $(10)) FLAT_REFERENCE=$(strip $(11)) \
   $(call metrics_script,scripts/flat_timing.tcl,$(strip $(9))/$(strip $(1)).log)
 
-$(FLAT)/%.timing: constraints/dory_ecmp/%.sdc $(FLAT)/top.v $(FLAT)/bank.v metrics-always
+.PRECIOUS: $(FLAT)/%.reference
+# the block's reference registers of a mode, from the top with the partitions as their timing views
+$(FLAT)/%.reference: constraints/dory_ecmp/%.sdc $(FLAT)/top.v metrics-always
+	$(call need,$(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(flat_top_spef))
+	env REFERENCE_TOP=dory_ecmp REFERENCE_PARTITIONS='$(BANKS)' REFERENCE_CLOCKS='core_clk fabric_clk' \
+	  REFERENCE_SLOW_LIBS='$(slow_libs) $(sram_libs) $(BANK_LIB_SLOW)' \
+	  REFERENCE_FAST_LIBS='$(fast_libs) $(sram_libs) $(BANK_LIB_FAST)' REFERENCE_NETLISTS=$(FLAT)/top.v \
+	  REFERENCE_SPEFS='. $(flat_top_spef)' REFERENCE_SDC=$< REFERENCE_OUT=$@ \
+	  $(call metrics_script,scripts/block_reference.tcl,$@.log)
+
+$(FLAT)/%.timing: constraints/dory_ecmp/%.sdc $(FLAT)/%.reference $(FLAT)/top.v $(FLAT)/bank.v metrics-always
 	$(call flat_session,$*,$<,$(FLAT)/top.v,$(flat_top_spef),$(flat_top_parasitics),$(FLAT)/bank.v,$(flat_bank_spef), \
-	  $(BANKS),$(FLAT),$(CLOCK_SLEW_LIMITED))
+	  $(BANKS),$(FLAT),$(CLOCK_SLEW_LIMITED),$(FLAT)/$*.reference)
 
 flat-timing: $(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode).timing)
 	$(METRICS) flat-timing --summaries $^ --report $(METRICS_BUILD)/flat_timing.txt
@@ -190,7 +200,8 @@ BAD := tests/cases
 # $(call expect_miss,REPORT,PATTERN)
 expect_miss = grep -q '^FAIL$$' $(1) && grep -q '$(2)' $(1) && echo "$(1): failed as it must"
 
-metrics-bad: hold-buffers-bad slvt-bad utilization-bad pin-order-bad clock-tree-bad clock-slew-bad flat-timing-bad
+metrics-bad: hold-buffers-bad slvt-bad utilization-bad pin-order-bad clock-tree-bad clock-slew-bad flat-timing-bad \
+  flat-reference-bad
 
 hold-buffers-bad:
 	$(call cell_figures,$(BAD)/hold_buffers_bad/layout.def,$(bank_metric_lefs),$(METRICS_BUILD)/bad/hold_buffers.figures)
@@ -256,3 +267,16 @@ flat-timing-bad:
 	  --report $(METRICS_BUILD)/bad/flat_timing.txt > /dev/null
 	$(call expect_miss,$(METRICS_BUILD)/bad/flat_timing.txt,slow setup: WNS)
 	$(call expect_miss,$(METRICS_BUILD)/bad/flat_timing.txt,fast hold: WNS)
+
+# The reference must come from the top's own registers: read flat, the small design's mean lies nearest
+# a partition's register, which the session must refuse.
+REFERENCE_BAD := $(METRICS_BUILD)/bad/flat_reference_bad
+flat-reference-bad:
+	$(METRICS_PYTHON) scripts/flat_case.py --out $(REFERENCE_BAD)/design --far-clock-pf 0.4
+	env REFERENCE_TOP=dory_ecmp REFERENCE_PARTITIONS='u_bank0 u_bank1' REFERENCE_CLOCKS=core_clk \
+	  REFERENCE_SLOW_LIBS='$(slow_libs)' REFERENCE_FAST_LIBS='$(fast_libs)' \
+	  REFERENCE_NETLISTS='$(REFERENCE_BAD)/design/bank.v $(REFERENCE_BAD)/design/top.v' \
+	  REFERENCE_SPEFS='. $(REFERENCE_BAD)/design/top.spef u_bank0 $(REFERENCE_BAD)/design/bank.spef u_bank1 $(REFERENCE_BAD)/design/bank.spef' \
+	  REFERENCE_SDC=$(BAD)/flat_reference_bad/func.sdc REFERENCE_OUT=$(REFERENCE_BAD)/func.reference \
+	  $(METRICS_SHELL) scripts/block_reference.tcl > $(REFERENCE_BAD)/func.reference.log 2>&1; \
+	  test $$? -ne 0 && grep "^FAIL core_clk: reference u_bank" $(REFERENCE_BAD)/func.reference.log

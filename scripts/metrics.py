@@ -521,6 +521,11 @@ def flat_timing(args):
             loaded = int(figures.get("unannotated_drivers", ["0", "loaded", "1"])[2])
             if loaded:
                 report.fail(f"{mode}: {loaded} loaded nets have no parasitics: {' '.join(figures['unannotated_drivers'][3:])}")
+            references = figures.get("references", [])
+            if references:
+                notes.append(f"{mode}: port budgets count from {', '.join(' at '.join(references[i:i + 2]) for i in range(0, len(references), 2))}")
+            else:
+                notes.append(f"{mode}: no reference register given, so the port budgets count from the flat mean")
             notes.append(f"{mode}: top parasitics {source} ({' '.join(figures['top_parasitics'][1:])}), "
                          f"partition {' '.join(figures.get('bank_parasitics', []))}, "
                          f"{figures.get('unannotated_drivers', ['?'])[0]} drivers without parasitics on unloaded or constant nets")
@@ -532,8 +537,8 @@ def flat_timing(args):
                 report.fail(f"{mode}: no path report {paths_file}")
         report.table(["mode", "corner", "check", "WNS ps", "TNS ps", "result"], rows)
         report.add("Setup at the slow corner and hold at both, with the derates that the constraints set. The port")
-        report.add("budgets count from the register nearest the mean arrival over both levels' registers, as the")
-        report.add("constraints find it when read flat.")
+        report.add("budgets count from the block's reference register, the top's register nearest the mean arrival")
+        report.add("of the top's own registers with the partitions read as their timing views, as at the top.")
         for note in notes:
             report.add(note)
     except Unreadable as error:

@@ -12,8 +12,16 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/dory_ecmp/boundary.sdc
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set fabric_outside [at_mean_arrival fabric_clk]
+# The budgets count from the mean arrival at the block's own registers. A flat reading of both levels
+# names the reference registers that the top alone gives, since the partitions' registers would
+# otherwise move that mean.
+if {[info exists ::block_reference(core_clk)]} {
+  set core_outside [list -clock core_clk -reference_pin [get_pins $::block_reference(core_clk)]]
+  set fabric_outside [list -clock fabric_clk -reference_pin [get_pins $::block_reference(fabric_clk)]]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set fabric_outside [at_mean_arrival fabric_clk]
+}
 
 # request
 set request_in [get_ports {req_valid[*] req_key[*] req_group[*]}]
