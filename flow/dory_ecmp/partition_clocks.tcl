@@ -30,6 +30,36 @@ for {set bank 0} {$bank < 8} {incr bank} {
   puts "partition clocks: bank $bank stages, [llength $sinks] pins taken off the clock"
 }
 
+# Other registers that the placer put below the strip, such as a queue's issue register beside its
+# bank's stages, join the stages of the partition whose clock pin is nearest. On the register tree each
+# took a branch of its own down across the north row and came about 30 ps after the rest (run 37).
+set north_top 0
+set bank_pins {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set inst [$block findInst u_bank$bank]
+  set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  if {!$found} { error "u_bank$bank has no clock pin shape" }
+  lappend bank_pins $bank $x $y
+}
+set moved 0
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $north_top} continue
+  set nearest ""
+  foreach {bank pin_x pin_y} $bank_pins {
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} { lassign [list $bank $distance] nearest best }
+  }
+  dict lappend ::stage_sinks $nearest [list [$inst getName] [[$iterm getMTerm] getName]]
+  $iterm disconnect
+  incr moved
+}
+puts "partition clocks: $moved other clock pins below the strip join the nearest stages"
+
 # The top's port registers take their own branch from the clock port, padded in cts.tcl to the mean
 # arrival of all the top's registers, which the port budgets count from. They are the registers that an
 # input port reaches, or that reach an output port, through logic alone; a clock gate whose registers
