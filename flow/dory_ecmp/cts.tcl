@@ -179,6 +179,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_sequential"] -filter "i
     dict lappend stage_pins $bank $pin
     continue
   }
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $::stage_others $cell_name]} {
+    dict lappend stage_pins [dict get $::stage_others $cell_name] $pin
+    continue
+  }
   if {[string match u_bank* $name]} continue
   if {[incr index] % 8 == 0} { lappend register_pins $pin }
 }

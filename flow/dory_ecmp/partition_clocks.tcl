@@ -43,6 +43,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
   lappend bank_pins $bank $x $y
 }
 set moved 0
+set ::stage_others [dict create]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
@@ -55,6 +56,7 @@ foreach iterm [$clock_net getITerms] {
     if {$nearest eq "" || $distance < $best} { lassign [list $bank $distance] nearest best }
   }
   dict lappend ::stage_sinks $nearest [list [$inst getName] [[$iterm getMTerm] getName]]
+  dict set ::stage_others [string map {\\ {}} [$inst getName]] $nearest
   $iterm disconnect
   incr moved
 }
