@@ -64,16 +64,20 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # global route
-# The middle channel's ends still ask for more horizontal tracks than the global router allows (3,839
-# tracks over, at worst 127%). The route goes on to the detailed router, which resolves most of it and
-# leaves the rest to sign-off, so that the top has a GDS and a whole sign-off while this is open.
+# The south stages' own cells are gathered into their fences once the tree is built. Gathered before
+# detailed placement, they let the repair after it put inverter pairs into scan links, which the scan
+# restitch of the tree stage does not follow.
+export PRE_GLOBAL_ROUTE_TCL = flow/dory_ecmp/channel.tcl
+# The strip still asks for about 600 more horizontal tracks than the global router allows, while the
+# middle channel no longer overflows (run 43). The route goes on to the detailed router, which leaves
+# no violation, so that the top has a GDS and a whole sign-off while this is open.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# detailed route: timing, hold and slew repaired again on extracted wires. The hold margin covers the
-# 10.3 ps by which sign-off read hold at the fast corner below the repair's own figure on run 28's
-# routed top, which is more than the 6 ps by which flat timing reads a partition's port registers worse
-# than its timing view does.
-export ROUTED_HOLD_MARGIN = 12
+# detailed route: timing, hold and slew repaired again on extracted wires. Sign-off read hold at the fast
+# corner 10.3 ps (run 28) and 12.8 ps (run 43) below the repair's own figure, since it picks the
+# reference register of the port budgets for that corner alone, so the margin is above both. It is also
+# more than the 6 ps by which flat timing reads a partition's port registers worse than their view.
+export ROUTED_HOLD_MARGIN = 16
 # Sign-off read setup 4.7 ps (run 37) and 12.9 ps (run 33) below the repair's own figure on the same
 # routed top, so the repair aims above zero by more than either.
 export ROUTED_SETUP_MARGIN = 15

@@ -70,7 +70,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dory_ecmp/partition_cl
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_*
 	$(call top_flow,cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dory_ecmp/channel.tcl
 	rm -f $(TOP_RESULTS)/5_*
 	$(call top_flow,grt)
 
