@@ -34,6 +34,16 @@ top, run 33, port branch   8bc708f   sign-off sub -35.4      -194       +10.8   
 top, run 36, grid          8b7876d   route        -938 rt.   -339,521   +3.1 rt.       4,233 tracks     10,130 rt n/a                     dory_ecmp_route
 top, make signoff          0788038   sign-off     -4.3       -4         met            2,656 tracks     0 router  14,451 um2              dory_ecmp_signoff
 partition, make signoff 2  0788038   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, run 38, tree stage    193e40f   global route -25.6      n/a        n/a            3,000 tracks     n/a       n/a                     dory_ecmp_route
+top, make signoff          193e40f   sign-off     +8.5       0          +3.0           3,000 tracks     not run   n/a                     dory_ecmp_signoff
+partition, make signoff 3  193e40f   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, run 41, channel       58bf653   global route -24.0      -125       +10.3          597 tracks       n/a       n/a                     dory_ecmp_route
+top, run 43, channel       193e40f   sign-off sub +4.2       n/a        -0.7           718 tracks       0 router  n/a                     dory_ecmp_route
+top, run 44, third grid    193e40f   global route -82.0      -9,800     n/a            2,490 tracks     n/a       n/a                     dory_ecmp_route
+top, run 45, grid, channel 3c558a2   route        -33.1 rt.  -1,082     +13.6 rt.      473 tracks       0 router  n/a                     dory_ecmp_route
+top, run 46                3c558a2   sign-off sub -0.13      -0.13      +13.5          2,427 tracks     0 router  n/a                     dory_ecmp_route
+top, make signoff          9f187c5   sign-off     -0.13      -0.13      +13.5          2,427 tracks     0 DRC     14,477 um2              dory_ecmp_signoff
+partition, make signoff 4  9f187c5   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -55,6 +65,11 @@ Run 36 was stopped in the routed repair, whose first rounds were undone for the 
 they left (rt. marks the routed figures before repair). The top of make signoff on 0788038 is run 37;
 its sign-off was stopped after the equivalence and gate-level checks failed on a netlist that the scan
 restitch had made unequal to the RTL (fixed in 56b9b8d), so no DRC count comes from it.
+
+Runs 38 to 46 were made on working trees or scratch copies of the stages named in their record;
+run 44 is the grid of the partitions' own at global route, run 45 that grid through the routed
+repair (rt.). The rows named make signoff on 193e40f and 9f187c5 are runs 39 and 47; run 39's
+sign-off was killed after 23 minutes, for want of memory, so its DRC was not run.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).

@@ -305,3 +305,154 @@ whose budget counts from the mean arrival over both levels' registers when the d
 flat; the partitions' registers pull that mean earlier than the top's own. The flat skew at the slow
 corner is bank 6's ``issue_valid`` (590.5 ps) and ``issue_read`` (579.5 ps) against the partitions'
 SRAM clock pins (448.1 ps); without those two registers it would read 112 ps.
+
+Run 38: the tree stage again, leaves and queue registers
+--------------------------------------------------------
+
+Run 38 repeated the tree stage of run 37's placement with two changes. The scan enable's leaves are
+cut 6 um short of their 30 um span (2 um before): the largest leaf then spans 27.4 um after the
+stage's last legalization, with 1,318 buffers, where CI on e4ee2ef had found one of 32.8 um. And the
+five registers of the top's register tree that the placer had put below the strip (bank 6's
+``issue_valid`` and the four south queues' ``issue_read``) hang on the stage tap of the nearest
+partition. On the register tree each had taken a branch of its own from the strip down across the
+north row:
+
+.. code-block:: text
+
+   g_queue[6].u_queue.issue_valid    clknet_2_1_0_clk  (360, 319)  ->  clkbuf_3_1_0_clk (442, 158)
+                                     -> four more buffers in the channel -> 547.3 ps (placement, slow)
+   latest other queue register       517.3 ps
+
+With the tap the latest queue register read 523.7 ps. Global route then read -25.6 ps of setup
+against -38.8 ps for the same placement without the change; its overflow was 3,000 tracks.
+
+Run 39 is the make signoff of 193e40f, which carries these changes and the flat check's own
+reference register (``scripts/block_reference.tcl``). Its flat timing found the moved registers
+too early: they joined the tap's net directly, without the pads of the stage registers, and bank
+4's ``issue_read`` came at 399 ps slow and 235 ps fast. As the last flop of scan chain 32 it missed
+the chain output's hold in shift mode by 14.0 ps at the fast corner. The tree stage now pads them
+with the stages: on run 38's placement the queue and stage registers then lay within 494 and 538 ps
+slow and 290 and 332 ps fast (a5be12c).
+
+Runs 40 to 43: the middle channel
+---------------------------------
+
+The overflowed gcells of the middle channel on the global route of 58bf653 (3,085 tracks, 2,736 of
+them in the channel) were read net by net, each gcell's overflow shared among the nets that cross it:
+
+=================================================  =====  ==================  ====================
+Nets on the overflowed channel gcells              Nets   Share of overflow   With a cell in a gap
+=================================================  =====  ==================  ====================
+Table write, stage register to partition pin       1,239  50.0%               1,234
+Table write, strip issue copy to stage             564    19.5%               459
+Request, stage to partition pin                    389    12.7%               388
+Request, strip queue to stage                      313    9.3%                307
+Clock leaves                                       97     4.3%                83
+Scan chain, results, scan enable, reset            156    4.3%                128
+=================================================  =====  ==================  ====================
+
+The overflow sat at the east end of each south stage fence (x 164 to 176, 300 to 308, 432 to 444
+and 568 to 576 um) over the channel's full height, while the fences used about 12% of their area.
+The fences take every row of the channel above each south partition, and the legalizer keeps other
+cells out of a fence, so the inverters after the stage registers (the scan flops have only QN), the
+buffers that repair adds to the stage nets and the last repeater of each wire from the strip went to
+the 12 um gaps between the partitions: bank 6's ``tbl_data[41]`` runs from its register at x 406.9
+um through a buffer at x 445.4 um back to its pin at x 403.5 um. Only 19 of 2,758 nets have loads in
+more than one bank, so the broadcast of table writes was not the cause.
+
+``channel.tcl`` puts those cells into their stage's fence beside the pin they serve, and the other
+repeaters of a wire from the strip into the strip above its register, so that the wire drops
+straight across the north row on M7. It changes no connection. Run 40 ran it before global
+placement and run 42 after detailed placement; both stopped in the tree stage, because the
+placement's repair then put inverter pairs into 182 and 156 scan links, which the scan restitch does
+not follow (it follows buffers only; a weakness of the restitch that stays open). Run 41 ran it
+before global route on the tree stage of 58bf653, and run 43 on that of 193e40f through detailed
+route:
+
+==================================  ====================  ====================  ====================
+Figure                              58bf653 (flow)        Run 41                Run 43
+==================================  ====================  ====================  ====================
+Cells joined to fences / lifted     0 / 0                 1,695 / 257           1,689 / 258
+Global-route overflow               3,085 tracks          597 tracks            718 tracks
+Of it in the middle channel         2,736 tracks          0                     0
+Setup at global route (flow)        -38.8 ps              -24.0 ps              not read
+Setup / hold, routed repair (flow)  n/a                   not routed            +23.1 / +12.1 ps
+Sign-off setup / hold (SS, FF)      n/a                   not routed            +4.2 / -0.7 ps
+==================================  ====================  ====================  ====================
+
+Run 43's hold miss is an input (``req_key[409]`` into its port register) at the fast corner: sign-off
+picks the port budgets' reference register for that corner alone (``u_table_arbiter.g_issue[7]
+.issue_addr[0]``), while the flow's session with both corners loaded takes the one nearest the mean
+at both, so sign-off read hold 12.8 ps below the repair's figure. The routed hold margin is 16 ps
+from 3c558a2. The strip still overflows by about 600 tracks, so the global route keeps
+``-allow_congestion``.
+
+Runs 44 and 45: a third power grid, and the flow's spread
+---------------------------------------------------------
+
+Run 36 had left open why the grid of 556111c broke the route. Run 44 took it apart at global route
+(four threads, the same netlist):
+
+=============================================================  ================  ==================
+Global route                                                   Overflow          Setup (flow)
+=============================================================  ================  ==================
+Mesh of a61f6a9, flow from the floorplan                       2,820 tracks      -25.6 ps
+Grid of 556111c, flow from the floorplan                       4,040 tracks      -184.9 ps
+The first run's placement and tree, mesh / 556111c's grid      2,595 / 2,604     not read
+The second run's placement and tree, mesh / 556111c's grid     4,096 / 3,967     not read
+Mesh of a61f6a9 with M7 moved by one track (0.064 um)          4,770 tracks      -274.5 ps
+=============================================================  ================  ==================
+
+On a fixed placement both grids route alike, and 556111c's leaves more M7 capacity; its vias block
+no pin, track or fence row. The difference arises in placement: the first point where the two runs
+part is the timing-driven repair inside global placement, whose wire estimates see the M7 straps,
+and small changes grow from there. A mesh moved by one track did worse than 556111c, so one flow
+run is one sample of a spread of about 1,000 tracks and some hundred picoseconds, and run 36 did
+not show that 556111c's grid was at fault.
+
+The third grid follows the drop analysis's model. The top's analysis takes each partition's 200 mA
+a rail into its 32 M6 straps along the partition's centre column, so most of the drop of run 28's
+layer study lay in the M6 straps between that column and the nearest M7 strap of the rail (1.9 and
+3.5 um away over bank 7) and in the 8-cut V6 crossings. The grid of the partitions' own puts a VSS
+and VDD pair astride each partition's centre, keeps the 5.4 um mesh over the rest of the partition,
+joins M6 and M7 by 28 cuts at 0.078 um and widens M8 and M9 to 2.0 um at their 8 um pitch (the bumps
+do not move). It takes 27.4% of M7 over a partition against 26.8% for the mesh. On the layout of
+1eb6b09 with only the grid rebuilt, the sign-off drop analysis (``--only ir``, with its gate-level
+workload, 23 minutes) read 2.03% on VDD (bank 6) and 1.97% on VSS (banks 1 and 5), against 3.20%
+and 3.19%. Its global route on 193e40f overflowed by 2,490 tracks at -82.0 ps. Run 45 carried it
+with channel.tcl and the routed hold margin of 16 ps through detailed route: global route 473
+tracks at -41.2 ps, but the routed repair found the wires crowded and ended at -33.1 ps of setup
+with 291 pins at their slew limits (run 43 without the grid: +23.1 ps and 2 pins). One run cannot
+tell the grid from the spread above, and the grid was not taken into the flow.
+
+Runs 46 and 47: the flow of 9f187c5
+-----------------------------------
+
+Run 46 took the tree stage of run 38 (a5be12c's scripts on run 37's placement) through channel.tcl,
+global route and detailed route with the routed hold margin of 16 ps, and run 47 is the top of the
+make signoff on a clean checkout of 9f187c5; both gave the same global route, so run 47 repeated run
+46. The tree and the registers moved to the stage taps now read as planned, but the overflow came
+out at 2,427 tracks against 718 in run 43, within the spread that run 44 found:
+
+======================================  ====================  ====================
+Figure                                  Run 37 (0788038)      Run 47 (9f187c5)
+======================================  ====================  ====================
+Global-route overflow                   2,656 tracks          2,427 tracks
+Setup at global route (flow)            n/a                   +5.4 ps
+Setup / hold, routed repair (flow)      +0.4 / 12.0 ps        +10.5 / 15.9 ps
+Sign-off setup, func, SS                -4.3 ps, 1 end        -0.13 ps, 1 end
+Sign-off hold, worst                    met                   +13.5 ps
+Flat setup, func, slow                  -17.3 ps              +10.4 ps
+Flat hold, slow / fast                  +6.6 / +12.1 ps       +23.6 / +15.2 ps
+Insertion, flat, slow / fast            590.5 / 379.7 ps      555.5 / 352.1 ps
+Skew, flat, slow / fast                 142.4 / 112.4 ps      106.1 / 84.2 ps
+Hold cells, share of the top's area     3.41%                 3.13%
+SLVT share of the top's cells           13.5%                 15.9%
+======================================  ====================  ====================
+
+The routed repair's first round took setup from -24.2 to +10.5 ps and hold to +15.9 ps; its next
+two rounds were undone, so it ended short of its 15 ps setup target. Sign-off then read -0.13 ps on
+the core reset's path from ``u_reset.bank_rst_n`` in the strip to bank 7's stage ``tick`` register,
+through a NOR gate and 18 buffers, launched at 570 ps (late arrival) by a register-tree leaf. The flat skew is now the top's
+latest register (555.5 ps) against the partitions' SRAM pins (449.3 ps); the top's own registers
+span 64.3 ps.

@@ -159,3 +159,74 @@ pin order, the top's scan shift through all 40 chains, the scan-enable tree chec
 checks and the four-state run passed; the partition budgets missed in 64 places (integration notes,
 section Port budgets). These figures rest on a netlist that the restitch had made unequal to the RTL
 in the scan outputs' functional loads; the clock tree and the wires are those of the flow as it is.
+
+make signoff on 193e40f
+-----------------------
+
+The third make signoff, on a clean checkout of 193e40f (run 39), took the partition to SIGNOFF PASS
+(28 checks, setup +11.0 ps, hold +14.8 ps, 139.7 mW) and the top to GDS with its routed repair aiming
+at +15 ps of setup. The top's sign-off was killed by the kernel 23 minutes in, for want of memory,
+while a scratch drop analysis and a slack check of another layout ran beside it. These checks had
+finished:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        39 of 40 items passed
+           fail pending/*: nothing fails under the pending row dory_ecmp:slack: remove the row
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught
+
+Lock, size, structure, design, placement, bench, crossings, coverage, grid, parasitics, corners and
+macros passed as well. Setup was met with +8.5 ps (func, SS) and hold with +3.0 ps (FF), where the
+flow's own routed figures were +25.4 and +12.0 ps. The clocks, routing, power, drop, DRC and LVS
+checks and the project's own checks were not run by it. The flat timing check, run by hand on the
+same layout, met setup (+13.2 ps) and hold in mission mode and missed the hold of scan chain 32's
+output in shift mode by 14.0 ps at the fast corner (``runs/dory_ecmp_route.rst``, run 38), which
+a5be12c removes.
+
+make signoff on 9f187c5
+-----------------------
+
+The fourth make signoff, on a clean checkout of 9f187c5 (run 47), took 76 minutes end to end. The
+partition passed its whole sign-off again (SIGNOFF PASS, 28 checks, setup +11.0 ps, hold +14.8 ps,
+139.7 mW). The top ran every check:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/SS: -0.000131 ns (at least 0), u_reset.bank_rst_n$_DFF_P_/QN to
+           g_stage[7].u_bank_stage.tick$_SDFF_PP0_/D; 1 of 41340 endpoints miss
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 3.1984 % (at most 2.3), 22.4 mV at u_bank7 (515.424, 76.944)
+           fail drop/VSS: 3.1919 % (at most 2.3), 22.3 mV at u_bank5 (249.515, 78.72)
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  clocks       16 of 18 items passed
+           fail pending/slew/func/TT: nothing fails under the pending row dory_ecmp:clocks:slew/func/TT
+           fail pending/slew/shift/TT: nothing fails under the pending row dory_ecmp:clocks:slew/shift/TT
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL dory_ecmp (not signed off): 25 passed; failed: slack, clocks; open: mutants, ir,
+   record; not applicable: frozen, antenna, rebuilt, faults
+
+Lock, size, structure, placement, design, bench, crossings, equiv, coverage, grid, parasitics,
+electrical, macros, corners, rtl, gatesim, exceptions, constrained, sdc, levels and goals passed.
+The clock slew at the typical corner is now met in both modes, and the check failed only on the two
+pending rows that still named it, which are removed. The one setup miss is the core reset's path to
+bank 7's stage (route record, runs 46 and 47), now listed with the slack row. The figures of the run:
+power 1,148.6 mW, cell area 14,477 um2, wire length 1.296 m, 82,989 timed endpoints, 14 exceptions.
+
+The project's own checks in the same run: flat timing met in both modes (setup +10.4 ps, hold +23.6
+ps slow and +15.2 ps fast); insertion 555.5 ps slow and 352.1 ps fast; flat skew 106.1 ps slow and
+84.2 ps fast, 83.4 and 51.1 ps in each partition; hold cells 3.13% of the top's area and 3.44% flat;
+SLVT 15.9% of the top's cells; utilization, pin order, the scan-enable tree (largest leaf within its
+30 um), both levels' scan shift and the four-state run passed. The partition budgets missed in 60
+places, while every clock pin and port-register group met its latency target (integration notes,
+section Port budgets).
