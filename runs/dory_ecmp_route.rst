@@ -431,8 +431,10 @@ Runs 46 and 47: the flow of 9f187c5
 Run 46 took the tree stage of run 38 (a5be12c's scripts on run 37's placement) through channel.tcl,
 global route and detailed route with the routed hold margin of 16 ps, and run 47 is the top of the
 make signoff on a clean checkout of 9f187c5; both gave the same global route, so run 47 repeated run
-46. The tree and the registers moved to the stage taps now read as planned, but the overflow came
-out at 2,427 tracks against 718 in run 43, within the spread that run 44 found:
+46. The tree and the registers moved to the stage taps now read as planned. The overflow came out at
+2,427 tracks against 718 in run 43, within the spread that run 44 found, and none of it lies in the
+middle channel: all of it is in the strip, 163 tracks at y 300 to 320 um, 1,265 at 320 to 340 um
+and 999 above:
 
 ======================================  ====================  ====================
 Figure                                  Run 37 (0788038)      Run 47 (9f187c5)

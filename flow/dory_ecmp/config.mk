@@ -68,8 +68,8 @@ export SETUP_SLACK_MARGIN = 0
 # detailed placement, they let the repair after it put inverter pairs into scan links, which the scan
 # restitch of the tree stage does not follow.
 export PRE_GLOBAL_ROUTE_TCL = flow/dory_ecmp/channel.tcl
-# The strip still asks for about 600 more horizontal tracks than the global router allows, while the
-# middle channel no longer overflows (run 43). The route goes on to the detailed router, which leaves
+# The strip still asks for 600 to 2,400 more horizontal tracks than the global router allows, while the
+# middle channel no longer overflows (runs 41 to 47). The route goes on to the detailed router, which leaves
 # no violation, so that the top has a GDS and a whole sign-off while this is open.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
