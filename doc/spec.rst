@@ -888,7 +888,11 @@ the second. The block's port registers arrived from 515.1 to 536.1 ps and from
 292.5 to 328.9 ps, within 30 ps of their mean at both corners. The top aligns its
 register tree to the partitions' port registers at the slow corner only, so at the
 fast corner the block's port registers come about 10 ps after the partitions'.
-The typical corner was not measured by the project's check.
+The typical corner was not measured by the project's check. In the make signoff
+of 9f187c5 (run 47) the clock pins arrived from 279.1 to 297.6 ps slow and 172.9 to
+187.4 ps fast, the partitions' port registers from 511.0 to 529.6 ps and 301.8 to
+316.4 ps, and the block's port registers at a mean of 544.3 and 329.2 ps, each
+within its tolerance.
 
 Sizes and margins
 =================
