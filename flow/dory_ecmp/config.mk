@@ -81,6 +81,10 @@ export ROUTED_HOLD_MARGIN = 16
 # Sign-off read setup 4.7 ps (run 37) and 12.9 ps (run 33) below the repair's own figure on the same
 # routed top, so the repair aims above zero by more than either.
 export ROUTED_SETUP_MARGIN = 15
+# Run 47's repair stopped at +10.5 ps, its later rounds undone, and sign-off read -0.13 ps. Extracting
+# every net exactly and keeping rounds of small gains took the same routed top to +15.7 ps in the
+# repair and +8.5 ps in sign-off (run 48).
+export ROUTED_EXACT = 1
 
 # final layout, with the partition's own GDS merged in
 export ADDITIONAL_GDS = $(BANK_GDS)
