@@ -458,3 +458,21 @@ the core reset's path from ``u_reset.bank_rst_n`` in the strip to bank 7's stage
 through a NOR gate and 18 buffers, launched at 570 ps (late arrival) by a register-tree leaf. The flat skew is now the top's
 latest register (555.5 ps) against the partitions' SRAM pins (449.3 ps); the top's own registers
 span 64.3 ps.
+
+Run 48: the routed repair, exact
+--------------------------------
+
+Run 48 routed run 46's global route again with the routed repair extracting every net exactly and
+keeping rounds of small gains (``ROUTED_EXACT``, bd322c8). Its first round matched run 46's; the
+second was undone as before, and the third, with as many cells as it needed, was kept:
+
+.. code-block:: text
+
+   Routed: setup slack -24.186, total -76.607, hold slack 9.891, pins at or over limits 8.
+   Round 1 kept: setup slack 10.575, total 0.000, hold slack 16.034, pins at or over limits 3.
+   Round 2 undone: ... setup slack 9.652, total 0.000, hold slack 16.034, pins at or over limits 1
+   Round 3 kept: setup slack 15.744, total 0.000, hold slack 16.035, pins at or over limits 0.
+
+Sign-off's slack and electrical checks on the result read setup +8.5 ps and hold +13.1 ps, with every
+electrical limit met (run 46: -0.13 ps and +13.5 ps). The other checks were not run on it; the make
+signoff of bd322c8 repeats it.
