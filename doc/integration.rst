@@ -28,19 +28,19 @@ most 645 ps from ``clk`` to any flop or SRAM clock pin, and skew is at most
    * - Point
      - Slow corner
      - Fast corner
-     - Measured (make signoff, 9f187c5)
+     - Measured (make signoff, bd322c8)
    * - ``core_clk`` at the block's port registers, mean
      - 529 ps
      - 318 ps
-     - 519.8 to 554.0 ps (mean 544.3), and 295.5 to 341.4 ps (mean 329.2)
+     - 519.8 to 554.0 ps (mean 544.3), and 295.5 to 341.3 ps (mean 329.2)
    * - ``core_clk`` at every partition clock pin
      - 283 ps
      - 178 ps
-     - 279.1 to 297.6 ps, and 172.9 to 187.4 ps
+     - 279.1 to 297.5 ps, and 172.8 to 187.3 ps
    * - ``core_clk`` at a partition's port registers, mean
      - 518 ps
      - 308 ps
-     - 511.0 to 529.6 ps, and 301.8 to 316.4 ps
+     - 510.9 to 529.5 ps, and 301.8 to 316.3 ps
 
 Every target holds within 30 ps, and the measured figures are flat, with
 extracted parasitics, in all eight placements (``make partition-budgets``). The
@@ -57,8 +57,8 @@ placements. It is the partitions' port-register target less the partition's own
 insertion to its port registers (235.0 ps slow, 129.7 ps fast, partition alone).
 Each bank's stage registers hang on a tap beside its partition's clock pin and
 are padded to its port registers, so hold across the partition boundary sees only
-local skew. Insertion delay reached 555.5 ps at the slow corner against the
-645 ps limit (make signoff, 9f187c5).
+local skew. Insertion delay reached 555.4 ps at the slow corner against the
+645 ps limit (make signoff, bd322c8).
 
 Port budgets
 ============
@@ -98,20 +98,20 @@ constraints leave ``scan_en`` free and time the scan ports, so that its flow
 repairs the shift paths too.
 
 The top's side of these budgets was measured flat in all eight placements, at the
-slow and fast corners in both modes (make signoff, 9f187c5, run 47), and it misses
+slow and fast corners in both modes (make signoff, bd322c8, run 49), and it misses
 them in 60 places, so they do not hold as written yet:
 
 * Input setup, ``func``, slow corner: the top's stage-to-pin paths take up to
-  498.8 ps (``u_bank2/req_gap[3]``) against 355 ps, in four of eight placements
+  498.7 ps (``u_bank2/req_gap[3]``) against 355 ps, in four of eight placements
   (banks 0, 1, 2 and 4, on requests and ``tick``). Flat timing across both levels
   meets these paths, because the partition's side has slack left.
-* Output hold: the return-stage registers are clocked up to 31.3 ps after the
+* Output hold: the return-stage registers are clocked up to 31.4 ps after the
   partition's port registers (``u_bank6/res_next_hop[14]``, slow corner; 20.1 ps
   at the fast corner), so the top's side reads below the 0 ps hold budget in six
   placements. Flat hold meets these paths, because the partition's output paths
   have clock-to-output to spare.
 * ``shift``: the partitions' scan ports, which the block's scan pins reach
-  across the die, take up to 2,634.9 ps against 2.0 ns (``u_bank6/scan_in[1]``).
+  across the die, take up to 2,635.8 ps against 2.0 ns (``u_bank6/scan_in[1]``).
   Shift timing across both levels meets them at the 200 MHz shift clock.
 
 Pin order
@@ -194,7 +194,7 @@ The block has 40 scan chains, each with its own input and output pin on the
 north edge. Chains 0 to 31 are the four chains of each partition, 32 to 38 the
 top's core-clock chains and 39 its fabric-clock chain, so no chain crosses
 between clocks. The lengths below were traced from the routed netlists of both
-levels (make signoff, 9f187c5); the top's chains keep their lengths when
+levels (make signoff, bd322c8); the top's chains keep their lengths when
 they are walked again after the clock tree.
 
 .. list-table:: Scan chains
@@ -385,7 +385,7 @@ Measured figures
 The block is not signed off: the partition passes its whole sign-off, and the
 top's sign-off is open on the items listed in ``signoff/pending``. The figures
 below come from the run of ``make signoff`` on a clean checkout of commit
-9f187c5 (run 47); flat figures are the project's own checks across both levels
+bd322c8 (run 49); flat figures are the project's own checks across both levels
 with extracted parasitics, the rest are the sign-off command's. Timing rests on
 the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
 
@@ -398,16 +398,16 @@ the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
      - Measured
    * - Setup, flat across both levels, slow corner
      - no violation
-     - +10.4 ps (met)
+     - +13.2 ps (met)
    * - Hold, flat, slow and fast corners, both modes
      - no violation
      - +23.6 ps slow, +15.2 ps fast (met)
    * - Setup and hold of the top, sign-off
      - no violation
-     - setup -0.13 ps at one endpoint (missed), hold +13.5 ps in both modes
+     - setup +8.5 ps, hold +13.1 ps in both modes (met)
    * - Insertion delay, ``clk`` to any clock pin
      - at most 645 ps
-     - 555.5 ps slow, 352.1 ps fast (met)
+     - 555.4 ps slow, 352.1 ps fast (met)
    * - Skew, flat across every partition instance and the top
      - at most 120 ps
      - 106.1 ps slow, 84.2 ps fast (met); 83.4 ps in each partition
@@ -425,7 +425,7 @@ the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
      - 0.475% in the partition; 3.20% on VDD and 3.19% on VSS at the top (missed)
    * - Power, typical corner
      - none
-     - 1,148.6 mW, the eight partitions at 139.7 mW each included
+     - 1,148.7 mW, the eight partitions at 139.7 mW each included
    * - Die outline
      - near 1.8:1, fixed at RTL freeze
      - 632.016 x 351.000 um (1.80:1)
@@ -435,7 +435,7 @@ its own: the partition from its supply pins and the top from the bumps to the
 partition pins. The 3% per rail of the specification is split 0.7% to the
 partition and 2.3% to the top (specification, section IR drop).
 
-.. list-table:: Reference arrivals in the delivered constraints (``func``, make signoff, 9f187c5)
+.. list-table:: Reference arrivals in the delivered constraints (``func``, make signoff, 9f187c5, run 47)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -455,6 +455,6 @@ partition and 2.3% to the top (specification, section IR drop).
 Each file names its own reference registers in its first lines, the ``shift``
 files as well.
 
-The flat skew at the slow corner is the top's latest register (555.5 ps) against
-the partitions' SRAM clock pins (449.3 ps); the top's own registers span 64.3 ps,
+The flat skew at the slow corner is the top's latest register (555.4 ps) against
+the partitions' SRAM clock pins (449.3 ps); the top's own registers span 64.2 ps,
 and each partition 83.4 ps, SRAM pins included.

@@ -889,9 +889,9 @@ the second. The block's port registers arrived from 515.1 to 536.1 ps and from
 register tree to the partitions' port registers at the slow corner only, so at the
 fast corner the block's port registers come about 10 ps after the partitions'.
 The typical corner was not measured by the project's check. In the make signoff
-of 9f187c5 (run 47) the clock pins arrived from 279.1 to 297.6 ps slow and 172.9 to
-187.4 ps fast, the partitions' port registers from 511.0 to 529.6 ps and 301.8 to
-316.4 ps, and the block's port registers at a mean of 544.3 and 329.2 ps, each
+of bd322c8 (run 49) the clock pins arrived from 279.1 to 297.5 ps slow and 172.8 to
+187.3 ps fast, the partitions' port registers from 510.9 to 529.5 ps and 301.8 to
+316.3 ps, and the block's port registers at a mean of 544.3 and 329.2 ps, each
 within its tolerance.
 
 Sizes and margins

@@ -45,6 +45,8 @@ top, run 46                3c558a2   sign-off sub -0.13      -0.13      +13.5   
 top, make signoff          9f187c5   sign-off     -0.13      -0.13      +13.5          2,427 tracks     0 DRC     14,477 um2              dory_ecmp_signoff
 partition, make signoff 4  9f187c5   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 top, run 48, exact repair  bd322c8   sign-off sub +8.5       0          +13.1          2,427 tracks     0 router  n/a                     dory_ecmp_route
+top, make signoff          bd322c8   sign-off     +8.5       0          +13.1          2,427 tracks     0 DRC     14,484 um2              dory_ecmp_signoff
+partition, make signoff 5  bd322c8   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -69,7 +71,7 @@ restitch had made unequal to the RTL (fixed in 56b9b8d), so no DRC count comes f
 
 Runs 38 to 46 and 48 were made on working trees or scratch copies of the stages named in their record;
 run 44 is the grid of the partitions' own at global route, run 45 that grid through the routed
-repair (rt.). The rows named make signoff on 193e40f and 9f187c5 are runs 39 and 47; run 39's
+repair (rt.). The rows named make signoff on 193e40f, 9f187c5 and bd322c8 are runs 39, 47 and 49; run 39's
 sign-off was killed after 23 minutes, for want of memory, so its DRC was not run.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the

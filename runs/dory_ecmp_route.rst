@@ -476,3 +476,8 @@ second was undone as before, and the third, with as many cells as it needed, was
 Sign-off's slack and electrical checks on the result read setup +8.5 ps and hold +13.1 ps, with every
 electrical limit met (run 46: -0.13 ps and +13.5 ps). The other checks were not run on it; the make
 signoff of bd322c8 repeats it.
+
+Run 49 is the top of the make signoff on a clean checkout of bd322c8. It repeated run 48's repair
+(round 3 kept at +15.7 ps) and sign-off read the same setup (+8.5 ps) and hold (+13.1 ps); flat
+setup +13.2 ps, insertion 555.4 ps, flat skew 106.1 ps, hold cells 3.13% of the top's area, and its
+global route was run 47's (2,427 tracks, all in the strip).

@@ -230,3 +230,30 @@ SLVT 15.9% of the top's cells; utilization, pin order, the scan-enable tree (lar
 30 um), both levels' scan shift and the four-state run passed. The partition budgets missed in 60
 places, while every clock pin and port-register group met its latency target (integration notes,
 section Port budgets).
+
+make signoff on bd322c8
+-----------------------
+
+The fifth make signoff, on a clean checkout of bd322c8 (run 49), repeated run 48's routed repair
+(round 3 kept at +15.7 ps). The partition passed its whole sign-off again (28 checks, setup
++11.0 ps, hold +14.8 ps, 139.7 mW), and the top ended open for the first time, with nothing failed:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   13 of 13 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 3.1984 % (at most 2.3), 22.4 mV at u_bank7 (515.424, 76.944)
+           fail drop/VSS: 3.1919 % (at most 2.3), 22.3 mV at u_bank5 (249.515, 78.72)
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF OPEN dory_ecmp (not signed off): 27 passed; open: mutants, ir, record; not applicable:
+   frozen, antenna, rebuilt, faults
+
+Setup +8.5 ps and hold +13.1 ps; power 1,148.7 mW, cell area 14,484 um2, wire length 1.296 m. Every
+other check passed: lock, size, structure, placement, design, bench, crossings, coverage, equiv,
+grid, macros, parasitics, corners, rtl, gatesim, lvs, power, routing, exceptions, constrained, sdc,
+levels and goals.
