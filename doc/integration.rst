@@ -82,10 +82,10 @@ Every partition port has the budgets below, the same in all eight placements.
    * - inputs (``req_``, ``tbl_``, ``tick``, ``rst_n``, ``scan_en``,
        ``scan_in``)
      - 355 ps
-     - 2.0 ns (``scan_en`` held at 1)
+     - 3.0 ns (``scan_en`` held at 1)
    * - outputs (``res_``, ``rd_``, ``stat_``, ``scan_out``)
      - 355 ps
-     - 2.0 ns
+     - 3.0 ns
 
 Each side of the partition boundary gets half of the period. The top's bank
 stage and return stage registers sit at the partition's north edge and are
@@ -96,6 +96,14 @@ wire and setup, or for clock to output, buffer and wire. An input may change at
 the mean arrival itself, so the hold budget is 0. The partition's own functional
 constraints leave ``scan_en`` free and time the scan ports, so that its flow
 repairs the shift paths too.
+
+In ``shift`` the block's scan pins take 2.0 ns of the 5.0 ns period at the
+block's edge (Scan, below), and each chain then crosses the die from the north
+edge to a partition's scan ports. The top's side of a partition port gets those
+2.0 ns and 1.0 ns for the crossing, which took up to 635.8 ps in and 602.2 ps out
+in the make signoff of bd322c8 (run 49). The partition keeps
+5000 - 21 - 3000 = 1,979 ps from its pin to its first register, or from its last
+register to its pin.
 
 The top's side of these budgets was measured flat in all eight placements, at the
 slow and fast corners in both modes (make signoff, bd322c8, run 49), and it misses
@@ -111,8 +119,11 @@ them in 60 places, so they do not hold as written yet:
   placements. Flat hold meets these paths, because the partition's output paths
   have clock-to-output to spare.
 * ``shift``: the partitions' scan ports, which the block's scan pins reach
-  across the die, take up to 2,635.8 ps against 2.0 ns (``u_bank6/scan_in[1]``).
-  Shift timing across both levels meets them at the 200 MHz shift clock.
+  across the die, took up to 2,635.8 ps against the 2.0 ns that the budget then
+  gave (``u_bank6/scan_in[1]``), since that budget had left out the crossing. The
+  3.0 ns budget above takes it in; on the same layout the shift setup misses are
+  gone and the output hold misses remain (partition budgets check on run 49's
+  layout with the new budget).
 
 Pin order
 =========
