@@ -1,5 +1,6 @@
 include = ["signoff/dory_ecmp.limits.toml", "signoff/dory_ecmp.bumps.toml"]
 design = "design.json"
+patience = 10
 
 [vars]
 bank_views = "build/bank/views"
