@@ -46,7 +46,7 @@ mutant-proof-bad:
 # every cycle. The stage's outputs then differ while its tbl_valid is low, and bank 6 passes tbl_data to the
 # bucket memories' write data in every cycle, so the proof takes the stage and the partition together, with
 # the bucket memories from their model.
-SCOPE_RTL := rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv rtl/dory_bank_stage.sv \
+SCOPE_RTL = rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv rtl/dory_bank_stage.sv \
   $(filter-out rtl/ecmp_pkg.sv rtl/cell_clock_gate.sv,$(BANK_RTL)) sim/fakeram_256x128.v
 
 mutant-proof-table-gate: MUTANT_LIBS = $(slow_libs) $(ASAP7_LIB)/fakeregfile_128x64.lib
@@ -59,7 +59,7 @@ mutant-proof-table-gate:
 
 # bank 5's input register holds signature bit 17 inverted, on the whole partition with its flowlet
 # store from the memory model, since every entry that it writes holds the inverted bit and parity
-BANK_RTL_MODEL := $(BANK_RTL) sim/fakeregfile_128x64.v
+BANK_RTL_MODEL = $(BANK_RTL) sim/fakeregfile_128x64.v
 
 mutant-proof-signature: MUTANT_LIBS = $(slow_libs) $(ASAP7_LIB)/fakeram_256x128.lib
 mutant-proof-signature: export MUTANT_GOLDEN_X := dont_care
