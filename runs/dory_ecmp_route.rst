@@ -481,3 +481,37 @@ Run 49 is the top of the make signoff on a clean checkout of bd322c8. It repeate
 (round 3 kept at +15.7 ps) and sign-off read the same setup (+8.5 ps) and hold (+13.1 ps); flat
 setup +13.2 ps, insertion 555.4 ps, flat skew 106.1 ps, hold cells 3.13% of the top's area, and its
 global route was run 47's (2,427 tracks, all in the strip).
+
+Runs 50 to 52: the grid of the partitions' own, from the floorplan and before global route
+---------------------------------------------------------------------------------------------
+
+Run 50 is the top of the make signoff on a clean checkout of b617310, whose changes (the partition's
+shift budgets and the top's sign-off patience) touch no flow input: its global route (2,427 tracks),
+routed repair and sign-off figures repeat run 49's to the last digit.
+
+Run 44 had found that the grid of the partitions' own routes like the mesh on a fixed placement, and
+that a flow run from the floorplan is one sample of a spread. Runs 51 and 52 took that grid (a VDD and
+VSS pair astride each partition's centre column, the 5.4 um mesh laid from the partition's edge, 28 V6
+cuts at each crossing with the partition's M6 straps, 2.0 um M8 and M9) through detailed route on the
+netlist and partition views of bd322c8, at the flow's thread count:
+
+* run 51 builds the grid at the floorplan, as the flow does (commit f95d3f5);
+* run 52 keeps run 49's placement and tree, built on the mesh, and rebuilds the grid before global
+  route (``pdngen -ripup`` and the new grid), to see the grid apart from the placement.
+
+======================================  ========================  ========================  ========================
+Figure                                  Run 49 (mesh)             Run 51 (from floorplan)   Run 52 (before GRT)
+======================================  ========================  ========================  ========================
+Global-route overflow                   2,427 tracks              185 tracks                809 tracks
+Setup at global route (flow)            +5.4 ps                   -5.0 ps                   -1.8 ps
+Routed, before repair (setup / hold)    -24.2 / 9.9 ps            -7.7 / 9.5 ps             +4.2 / 9.8 ps
+Routed repair, last round kept          +15.7 / 16.0 ps           +11.4 / 16.0 ps           +20.0 / 16.1 ps
+Router violations                       0                         0                         0
+Sign-off setup / hold (slack only)      +8.5 / +13.1 ps           +6.3 / +11.4 ps           not run
+Sign-off electrical                     pass                      pass                      not run
+======================================  ========================  ========================  ========================
+
+Both runs route; the grid takes no routing from the strip, where all of run 51's 185 tracks lie (y 303
+to 350 um, x 150 to 400 um). Run 51, the flow itself, went on into the make signoff of da55bd8 (run
+53). Run 52's way of building the grid was not taken into the flow.
+
