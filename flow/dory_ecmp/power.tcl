@@ -11,14 +11,14 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # upper mesh over the whole die
-# The partitions draw about 200 mA each through their M6 straps, so M8 and M9 are a dense mesh of 2.0 um
-# straps that the bumps feed directly: each rail every 8 um on both layers, the rails 4 um apart. A bump of each rail then
+# The partitions draw about 200 mA each through their M6 straps, so M8 and M9 are a dense mesh that the
+# bumps feed directly: each rail every 8 um on both layers, the rails 4 um apart. A bump of each rail then
 # stands on every fifth strap crossing, which keeps the bumps on their 40 um grid half a pitch apart. M7
 # joins the partitions' straps at 5.4 um per pair and leaves the rest of the layer to the south row's
 # stage wires, which cross the north row on it.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8 -offset 1.8
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8 -offset 1.8
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8 -offset 2
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8 -offset 2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -28,13 +28,6 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 straps join an M7 grid of their own, which replaces the mesh over them. The drop
-# analysis takes each partition's 200 mA a rail into its 32 M6 straps along the partition's centre
-# column, so a VDD and VSS pair stands astride that column, and the 5.4 um mesh, laid from the
-# partition's own edge, covers the rest. Each crossing with the partition's straps gets 28 V6 cuts at
-# 0.078 um, against 8 in the top's grid, and the straps join M8 directly.
+# partitions: their M6 straps join the top's M7
 define_pdn_grid -name partitions -macro -cells {^ecmp_bank$} -halo {2 2 2 2} -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.136 -pitch 120.96 -offset 60.14
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.43
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
