@@ -47,6 +47,12 @@ partition, make signoff 4  9f187c5   sign-off     +11.0      0          +14.8   
 top, run 48, exact repair  bd322c8   sign-off sub +8.5       0          +13.1          2,427 tracks     0 router  n/a                     dory_ecmp_route
 top, make signoff          bd322c8   sign-off     +8.5       0          +13.1          2,427 tracks     0 DRC     14,484 um2              dory_ecmp_signoff
 partition, make signoff 5  bd322c8   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, make signoff          b617310   sign-off     +8.5       0          +13.1          2,427 tracks     0 DRC     14,484 um2              dory_ecmp_signoff
+partition, make signoff 6  b617310   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, run 51, own grid      f95d3f5   sign-off sub +6.3       0          +11.4          185 tracks       0 router  n/a                     dory_ecmp_route
+top, run 52, grid at GRT   b617310   GDS          +12.9 fl.  0          +16.1 fl.      809 tracks       0 router  n/a                     dory_ecmp_route
+top, make signoff          da55bd8   sign-off     +6.3       0          +11.4          185 tracks       0 DRC     14,826 um2              dory_ecmp_signoff
+partition, make signoff 7  da55bd8   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -73,6 +79,13 @@ Runs 38 to 46 and 48 were made on working trees or scratch copies of the stages 
 run 44 is the grid of the partitions' own at global route, run 45 that grid through the routed
 repair (rt.). The rows named make signoff on 193e40f, 9f187c5 and bd322c8 are runs 39, 47 and 49; run 39's
 sign-off was killed after 23 minutes, for want of memory, so its DRC was not run.
+
+Run 50 is the make signoff of b617310, whose layouts repeat run 49's. Run 51 took the grid of the
+partitions' own through the flow on a working tree that f95d3f5 then took in, judged by the sign-off
+command's slack and electrical checks; run 52 rebuilt that grid before global route on run 49's
+placement and tree (fl. marks the flow's own final figures). Run 53 is the make signoff of da55bd8,
+which carried that grid; its drop met the limit, but the project's skew, latency and scan-enable
+checks failed, and 27a6f68 took the grid back (route record, run 53).
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).

@@ -512,6 +512,37 @@ Sign-off electrical                     pass                      pass          
 ======================================  ========================  ========================  ========================
 
 Both runs route; the grid takes no routing from the strip, where all of run 51's 185 tracks lie (y 303
-to 350 um, x 150 to 400 um). Run 51, the flow itself, went on into the make signoff of da55bd8 (run
-53). Run 52's way of building the grid was not taken into the flow.
+to 350 um, x 150 to 400 um). Run 52's way of building the grid was not taken into the flow.
+
+Run 53: the grid through make signoff, taken back
+-------------------------------------------------
+
+Run 53 is the make signoff on a clean checkout of da55bd8, which carries run 51's grid (f95d3f5); its
+top repeated run 51 to the track. The sign-off command met the drop limit for the first time, 2.04%
+on VDD (14.3 mV) and 1.94% on VSS (13.6 mV) against 2.3%, with setup +6.3 ps, hold +11.4 ps, DRC,
+LVS, clocks and electrical passing (its ir check failed only on the pending row that still named the
+drop). The project's own checks on the same layout then failed three ways:
+
+====================================================  ====================  ====================
+Own check                                             Run 50 (mesh)         Run 53 (grid)
+====================================================  ====================  ====================
+Flat skew, slow corner (limit 120 ps)                 106.1 ps              140.7 ps
+Latest of the top's registers, slow                   555.4 ps              615.9 ps
+Top registers after 580 ps, slow                      0                     1,812
+Partition clock pins, slow (target 283 +- 30 ps)      279.1 to 297.5 ps     305.0 to 322.3 ps
+Partition port registers, slow (518 +- 30 ps)         510.9 to 529.5 ps     536.9 to 554.4 ps
+Largest scan-enable leaf (bound 30 um)                27.4 um               35.9 um
+Partition budget misses                               28                    46
+====================================================  ====================  ====================
+
+Reading the trunk's arrivals in both layouts (slow corner, extracted) placed the shift at the root:
+``clock_trunk_root`` arrived alike (59.6 and 60.5 ps), while its loads ``clock_trunk_east`` and
+``clock_trunk_west`` came 23 ps later (139.8 to 162.9 ps and 142.2 to 163.2 ps). The root's net,
+which crosses the strip from x 318 um to both sides, was routed over 352 um against 280 um, a detour
+through the strip where run 53's remaining overflow lies; every partition clock pin then came about
+26 ps later, and the top's register tree, padded to meet the partitions' port registers, followed
+with a wider spread (top registers from 504.0 to 615.9 ps). The drop had been met at the cost of the
+clock tree's balance, so 27a6f68 took the grid back to the mesh of a61f6a9, and run 54 (make signoff
+of de6b1c0) builds the layouts of run 50 again. Keeping the trunk's own wires out of the router's
+choice (a pre-routed trunk) is the step that the grid needs before it can return.
 

@@ -257,3 +257,50 @@ Setup +8.5 ps and hold +13.1 ps; power 1,148.7 mW, cell area 14,484 um2, wire le
 other check passed: lock, size, structure, placement, design, bench, crossings, coverage, equiv,
 grid, macros, parasitics, corners, rtl, gatesim, lvs, power, routing, exceptions, constrained, sdc,
 levels and goals.
+
+make signoff on b617310
+-----------------------
+
+The sixth make signoff, on a clean checkout of b617310 (run 50), took 72 minutes end to end. Its
+changes were the partition's shift budgets (3.0 ns, integration notes, section Port budgets) and
+``patience = 10`` in the top's configuration; neither is a flow input, so both levels' layouts and
+every sign-off figure repeated run 49's: the partition SIGNOFF PASS (28 checks), the top SIGNOFF OPEN
+on mutants, ir and record with 27 checks passed, setup +8.5 ps, hold +13.1 ps, drop 3.20% / 3.19%.
+With patience 10 the command's mutant proofs still ran under its 20 s CPU limit and its clock-gate
+analysis under 64 s (``mutants/proofs/*.log.cmd``), and the count stayed at 23 of 30. The partition
+budgets check missed in 28 places, against 60 in run 49: every shift setup miss was gone, and the
+output hold misses (return-stage registers clocked after the partitions' port registers, six
+placements) and the input setup misses of four placements remained.
+
+make signoff on da55bd8
+-----------------------
+
+The seventh make signoff, on a clean checkout of da55bd8 (run 53), carried the grid of the
+partitions' own (f95d3f5) and took 97 minutes end to end. The partition passed its whole sign-off
+again (28 checks). The top's drop met its limit for the first time:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row dory_ecmp:ir: remove the row
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL dory_ecmp (not signed off): 27 passed; failed: ir; open: mutants, record;
+   not applicable: frozen, antenna, rebuilt, faults
+
+The drop analysis read 2.04% on VDD (14.3 mV) and 1.94% on VSS (13.6 mV); the ir check failed only
+on the pending row, which eccf380 removed. Setup +6.3 ps, hold +11.4 ps, power 1,149.9 mW, cell area
+14,826 um2, wire length 1.295 m. The project's own checks failed on flat skew (140.7 ps against
+120), on the scan-enable tree (a leaf of 35.9 um against 30) and on the partition budgets (46 misses,
+bank 0's clock pin at 322.3 ps against 283 +- 30 among them); flat timing, hold cells, SLVT, pin
+order, utilization, both scan shifts and the four-state run passed. The cause, the clock trunk's
+root net routed round the strip, is in the route record (run 53); the grid was taken back (27a6f68).
+An eighth make signoff (eccf380, with the drop row removed) was stopped in its flow once this was
+read, and not recorded.
