@@ -28,7 +28,7 @@ most 645 ps from ``clk`` to any flop or SRAM clock pin, and skew is at most
    * - Point
      - Slow corner
      - Fast corner
-     - Measured (make signoff, bd322c8)
+     - Measured (make signoff, de6b1c0, run 54)
    * - ``core_clk`` at the block's port registers, mean
      - 529 ps
      - 318 ps
@@ -58,7 +58,7 @@ insertion to its port registers (235.0 ps slow, 129.7 ps fast, partition alone).
 Each bank's stage registers hang on a tap beside its partition's clock pin and
 are padded to its port registers, so hold across the partition boundary sees only
 local skew. Insertion delay reached 555.4 ps at the slow corner against the
-645 ps limit (make signoff, bd322c8).
+645 ps limit (make signoff, de6b1c0, run 54).
 
 Port budgets
 ============
@@ -106,8 +106,8 @@ in the make signoff of bd322c8 (run 49). The partition keeps
 register to its pin.
 
 The top's side of these budgets was measured flat in all eight placements, at the
-slow and fast corners in both modes (make signoff, bd322c8, run 49), and it misses
-them in 60 places, so they do not hold as written yet:
+slow and fast corners in both modes (make signoff, de6b1c0, run 54), and it misses
+them in 28 places, so they do not hold as written yet:
 
 * Input setup, ``func``, slow corner: the top's stage-to-pin paths take up to
   498.7 ps (``u_bank2/req_gap[3]``) against 355 ps, in four of eight placements
@@ -116,14 +116,19 @@ them in 60 places, so they do not hold as written yet:
 * Output hold: the return-stage registers are clocked up to 31.4 ps after the
   partition's port registers (``u_bank6/res_next_hop[14]``, slow corner; 20.1 ps
   at the fast corner), so the top's side reads below the 0 ps hold budget in six
-  placements. Flat hold meets these paths, because the partition's output paths
-  have clock-to-output to spare.
-* ``shift``: the partitions' scan ports, which the block's scan pins reach
-  across the die, took up to 2,635.8 ps against the 2.0 ns that the budget then
-  gave (``u_bank6/scan_in[1]``), since that budget had left out the crossing. The
-  3.0 ns budget above takes it in; on the same layout the shift setup misses are
-  gone and the output hold misses remain (partition budgets check on run 49's
-  layout with the new budget).
+  placements, in both modes. Flat hold meets these paths, because the partition's
+  output paths have clock-to-output to spare.
+* ``shift`` setup is met at every partition port. The scan ports took up to
+  2,635.8 ps (``u_bank6/scan_in[1]``) against the 2.0 ns that the budget gave
+  until 0283259, which had left out the crossing (run 49, 60 misses in all).
+
+The input setup misses come from the stage registers' placement: bank 2's stand
+at the end of its partition nearest its queue, 90 um from its request pins, and
+reach them through up to five repeaters (342 ps). The top's flow closes against
+the partition's timing model, which allows this, rather than against the
+budgets; closing the budgets needs them in the top's own repair and the stage
+registers held near their pins. Until then a top that reuses the partition must
+time it flat, as the project's checks do.
 
 Pin order
 =========
@@ -205,7 +210,7 @@ The block has 40 scan chains, each with its own input and output pin on the
 north edge. Chains 0 to 31 are the four chains of each partition, 32 to 38 the
 top's core-clock chains and 39 its fabric-clock chain, so no chain crosses
 between clocks. The lengths below were traced from the routed netlists of both
-levels (make signoff, bd322c8); the top's chains keep their lengths when
+levels (make signoff, de6b1c0); the top's chains keep their lengths when
 they are walked again after the clock tree.
 
 .. list-table:: Scan chains
@@ -396,7 +401,7 @@ Measured figures
 The block is not signed off: the partition passes its whole sign-off, and the
 top's sign-off is open on the items listed in ``signoff/pending``. The figures
 below come from the run of ``make signoff`` on a clean checkout of commit
-bd322c8 (run 49); flat figures are the project's own checks across both levels
+de6b1c0 (run 54, release 1.0); flat figures are the project's own checks across both levels
 with extracted parasitics, the rest are the sign-off command's. Timing rests on
 the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
 
@@ -433,7 +438,9 @@ the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
      - 15.9% of the top's, 16.1% of the partition's (met)
    * - Static IR drop, partition and top
      - 0.7% and 2.3% per rail
-     - 0.475% in the partition; 3.20% on VDD and 3.19% on VSS at the top (missed)
+     - 0.475% in the partition; 3.20% on VDD and 3.19% on VSS at the top (missed;
+       2.04% and 1.94% on the grid of run 53, which was taken back for the clock
+       tree's balance)
    * - Power, typical corner
      - none
      - 1,148.7 mW, the eight partitions at 139.7 mW each included

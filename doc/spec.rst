@@ -889,7 +889,7 @@ the second. The block's port registers arrived from 515.1 to 536.1 ps and from
 register tree to the partitions' port registers at the slow corner only, so at the
 fast corner the block's port registers come about 10 ps after the partitions'.
 The typical corner was not measured by the project's check. In the make signoff
-of bd322c8 (run 49) the clock pins arrived from 279.1 to 297.5 ps slow and 172.8 to
+of bd322c8 (run 49), and again in that of de6b1c0 (run 54), the clock pins arrived from 279.1 to 297.5 ps slow and 172.8 to
 187.3 ps fast, the partitions' port registers from 510.9 to 529.5 ps and 301.8 to
 316.3 ps, and the block's port registers at a mean of 544.3 and 329.2 ps, each
 within its tolerance.
@@ -1014,8 +1014,8 @@ its 121 x 140 um from straps fed across its whole area. At 0.7 V the shares are
 The analysis assumes:
 
 * Power enters from a micro-bump array with each rail on a 40 um square grid, the
-  two rails offset by half a pitch: 120 bumps on VDD and 144 on VSS over the die,
-  one at each crossing of the rail's M8 and M9 straps.
+  two rails offset by half a pitch, one at each crossing of the rail's M8 and M9
+  straps: 120 bumps on each rail whose 16 um pad lies wholly on the die.
 * The analysis is fed on the bump pad shapes only. A pad is taken as 16 um
   square, and each bump feeds its rail at the crossing and at points 4 and 8 um
   from it along both straps (``make top-bumps`` writes them for sign-off).
