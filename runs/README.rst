@@ -53,6 +53,8 @@ top, run 51, own grid      f95d3f5   sign-off sub +6.3       0          +11.4   
 top, run 52, grid at GRT   b617310   GDS          +12.9 fl.  0          +16.1 fl.      809 tracks       0 router  n/a                     dory_ecmp_route
 top, make signoff          da55bd8   sign-off     +6.3       0          +11.4          185 tracks       0 DRC     14,826 um2              dory_ecmp_signoff
 partition, make signoff 7  da55bd8   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, make signoff, 1.0     de6b1c0   sign-off     +8.5       0          +13.1          2,427 tracks     0 DRC     14,484 um2              dory_ecmp_signoff
+partition, make signoff 8  de6b1c0   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -85,7 +87,8 @@ partitions' own through the flow on a working tree that f95d3f5 then took in, ju
 command's slack and electrical checks; run 52 rebuilt that grid before global route on run 49's
 placement and tree (fl. marks the flow's own final figures). Run 53 is the make signoff of da55bd8,
 which carried that grid; its drop met the limit, but the project's skew, latency and scan-enable
-checks failed, and 27a6f68 took the grid back (route record, run 53).
+checks failed, and 27a6f68 took the grid back (route record, run 53). Run 54, the make signoff of
+de6b1c0 on which release 1.0 rests, repeats run 50.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).

@@ -304,3 +304,37 @@ order, utilization, both scan shifts and the four-state run passed. The cause, t
 root net routed round the strip, is in the route record (run 53); the grid was taken back (27a6f68).
 An eighth make signoff (eccf380, with the drop row removed) was stopped in its flow once this was
 read, and not recorded.
+
+make signoff on de6b1c0: release 1.0
+------------------------------------
+
+Release 1.0 rests on the make signoff on a clean checkout of de6b1c0 (run 54), which took 74 minutes
+end to end. Its flow inputs are those of b617310 again (the grid of f95d3f5 taken back), and both
+levels' layouts, every sign-off figure and every own check repeated run 50's to the last digit. The
+partition passed its whole sign-off (SIGNOFF PASS, 28 checks, setup +11.0 ps, hold +14.8 ps, 139.7 mW,
+drop 0.475%). The top ended open with nothing failed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 3.1984 % (at most 2.3), 22.4 mV at u_bank7 (515.424, 76.944)
+           fail drop/VSS: 3.1919 % (at most 2.3), 22.3 mV at u_bank5 (249.515, 78.72)
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF OPEN dory_ecmp (not signed off): 27 passed; open: mutants, ir, record; not applicable:
+   frozen, antenna, rebuilt, faults
+
+Setup +8.5 ps and hold +13.1 ps; power 1,148.7 mW, cell area 14,484 um2, wire length 1.296 m, 82,989
+timed endpoints, 14 exceptions. The project's own checks: flat setup +13.2 ps, flat hold +23.6 ps slow
+and +15.2 ps fast; insertion 555.4 ps slow and 352.1 ps fast; flat skew 106.1 and 84.2 ps (83.4 and
+51.1 ps in each partition); hold cells 3.13% of the top's area, 3.44% flat; SLVT 15.9%; utilization,
+pin order, the scan-enable tree, both levels' scan shift and the four-state run passed; the views were
+built and checked. The partition budgets missed in 28 places (integration notes, section Port
+budgets), the one own check that failed. Every open item is in ``signoff/pending``.

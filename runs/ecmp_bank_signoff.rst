@@ -133,3 +133,12 @@ buffering of case-analysis ports (d6f1795). It ended in SIGNOFF PASS again::
    SIGNOFF PASS ecmp_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Setup +11.0 ps, hold +14.8 ps, cell area 3,391.9 um2 and 139.7 mW, the third run's figures.
+
+Make signoff runs 50, 53 and 54
+-------------------------------
+
+The make signoff runs on b617310 (run 50), da55bd8 (run 53) and de6b1c0 (run 54, release 1.0) each
+built the partition again from its RTL and passed its whole sign-off with the same figures: SIGNOFF
+PASS, 28 checks, setup +11.0 ps, hold +14.8 ps, 139.7 mW, drop 0.475%. Since b617310 its shift mode
+reads port budgets of 3.0 ns (integration notes, section Port budgets), which its timing meets; its
+functional constraints and so its layout did not change.
