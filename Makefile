@@ -38,7 +38,8 @@ check-function:
 # on the partition's views, so it starts once they exist, and the checks that read only a finished stage
 # run beside the next one
 check-flow:
-	$(MAKE) -j1 bank-final bank-eq bank-views bank-check bank-check-bad bank-early bank-scan-shift bank-scan-shift-bad
+	$(MAKE) -j1 bank-final bank-eq bank-views bank-budget-views budget-view-bad bank-check bank-check-bad bank-early \
+	  bank-scan-shift bank-scan-shift-bad
 	$(MAKE) -j2 top-final top-early check-bank-layout
 	$(MAKE) -j2 top-scan-shift top-eq TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb
 	$(MAKE) -j1 top-check top-check-bad top-pin-order top-pin-order-bad top-scan-enable-check-bad \
@@ -53,7 +54,7 @@ check-bank-layout:
 # Sign-off: both levels from a clean checkout to GDS, the whole sign-off of each level, then the project's own
 # checks of what the command does not measure. Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := bank-final bank-views bank-eq top-final top-eq views
+SIGNOFF_STEPS := bank-final bank-views bank-budget-views bank-eq top-final top-eq views
 SIGNOFF_SCRIPTS := bank-metrics top-metrics flat-timing partition-budgets top-scan-enable-check bank-scan-shift top-scan-shift \
   x-check
 signoff:
@@ -80,5 +81,6 @@ help:
 	@echo "partition-budgets  each partition placement's ports against their budgets and clock targets, flat"
 	@echo "top-pin-order  the routed top's north edge against the written pin order"
 	@echo "views          hand-off views of the block and the partition from the routed layouts"
+	@echo "bank-budget-views  the partition's timing views moved to its port budgets, for the top's flow"
 	@echo "signoff        both levels to GDS, their whole sign-off and the own checks"
 	@echo "clean          remove every built file"

@@ -167,6 +167,36 @@ $(BANK_VIEWS)/$(BANK_VIEW_STAGE).done: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb $(
 
 $(BANK_VIEW_FILES): | $(BANK_VIEWS)/$(BANK_VIEW_STAGE).done
 
+# Budget views for the top's own flow: the timing view of a corner with each port's arcs moved by the
+# partition's slack against its port budget there, so that the top closes against the budgets and
+# leaves the partition's slack unused (scripts/budget_view.py). Sign-off, flat timing and the hand-off
+# read the partition's own views.
+BANK_BUDGET_CORNERS := slow fast
+$(BANK_VIEWS)/ecmp_bank_%_budget.lib: $(BANK_VIEWS)/$(BANK_VIEW_STAGE).done $(BANK_VIEWS)/ecmp_bank_views.sdc \
+    scripts/port_slacks.tcl scripts/budget_view.py flow/ecmp_bank/wire_rc.tcl
+	env LAYOUT_DB=$(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb VIEW_LIBS='$(view_libs_$*)' \
+	  VIEW_SDC=$(BANK_VIEWS)/ecmp_bank_views.sdc VIEW_TREE=$(if $(filter 3_place,$(BANK_VIEW_STAGE)),0,1) \
+	  VIEW_PARASITICS=$(view_parasitics_$(BANK_VIEW_STAGE)) VIEW_SPEF=$(BANK_VIEWS)/$*.spef PLATFORM_DIR=$(ASAP7) \
+	  VIEW_WIRE_RC=flow/ecmp_bank/wire_rc.tcl VIEW_CLOCK_PORT=clk VIEW_SLACKS=$(BANK_VIEWS)/port_slacks_$*.txt \
+	  $(call layout_script,scripts/port_slacks.tcl,$(BANK_VIEWS)/port_slacks_$*.log)
+	$(METRICS_PYTHON) scripts/budget_view.py $(BANK_VIEWS)/ecmp_bank_$*.lib $(BANK_VIEWS)/port_slacks_$*.txt $@
+
+.PHONY: bank-budget-views
+bank-budget-views: $(foreach corner,$(BANK_BUDGET_CORNERS),$(BANK_VIEWS)/ecmp_bank_$(corner)_budget.lib)
+
+# The generator refuses a slack list that names a port without arcs, or a slack that is not a number.
+.PHONY: budget-view-bad
+BUDGET_VIEW_BAD := $(BUILD)/bad/budget_view
+budget-view-bad: $(BANK_VIEWS)/ecmp_bank_slow.lib
+	mkdir -p $(BUDGET_VIEW_BAD)
+	! $(METRICS_PYTHON) scripts/budget_view.py $< tests/cases/budget_view_bad/missing_port.txt \
+	  $(BUDGET_VIEW_BAD)/missing_port.lib > $(BUDGET_VIEW_BAD)/missing_port.log 2>&1
+	grep -q "no arcs for the timed ports no_such_port" $(BUDGET_VIEW_BAD)/missing_port.log
+	! $(METRICS_PYTHON) scripts/budget_view.py $< tests/cases/budget_view_bad/unread_slack.txt \
+	  $(BUDGET_VIEW_BAD)/unread_slack.lib > $(BUDGET_VIEW_BAD)/unread_slack.log 2>&1
+	grep -q "'INF' is not a number" $(BUDGET_VIEW_BAD)/unread_slack.log
+	@echo "budget-view-bad: both slack lists refused, as they must be"
+
 # timing of a stage at both corners with the sign-off constraints, and its cell counts
 .PHONY: bank-timing
 bank-timing: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb
