@@ -6,14 +6,19 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(BANK_LEF)
-export ADDITIONAL_LIBS = $(BANK_LIB_SLOW)
+export ADDITIONAL_LIBS = $(BANK_FLOW_LIB_SLOW)
 export SDC_FILE = constraints/dory_ecmp/func.sdc
 export TOP_SDC = $(SDC_FILE)
 
-# corners: repair at the slow one, hold at both
+# corners: repair at the slow one, hold at both. In the stages that top.mk names, the partition
+# enters as its budget views, whose arcs stand at the port budgets, so that the top's repairs meet the
+# budgets at every partition pin and not only the partition's own timing (run 54: 28 budget misses
+# with the partition's own views); elsewhere as its own views.
+BANK_FLOW_LIB_SLOW = $(if $(filter 1,$(BANK_BUDGET_VIEWS)),$(BANK_BUDGET_LIB_SLOW),$(BANK_LIB_SLOW))
+BANK_FLOW_LIB_FAST = $(if $(filter 1,$(BANK_BUDGET_VIEWS)),$(BANK_BUDGET_LIB_FAST),$(BANK_LIB_FAST))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_FLOW_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FLOW_LIB_FAST)
 
 # outline
 # The height holds the 50 um strip, two partitions, the 12 um middle channel and 8 um at the south edge.
@@ -78,9 +83,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # reference register of the port budgets for that corner alone, so the margin is above both. It is also
 # more than the 6 ps by which flat timing reads a partition's port registers worse than their view.
 export ROUTED_HOLD_MARGIN = 16
-# Sign-off read setup 4.7 ps (run 37) and 12.9 ps (run 33) below the repair's own figure on the same
-# routed top, so the repair aims above zero by more than either.
-export ROUTED_SETUP_MARGIN = 15
+# Sign-off read setup 4.7 ps (run 37), 12.9 ps (run 33) and 19.6 ps (run 57, a queue-to-stage path
+# of bank 4 at -4.2 ps against the repair's +15.4 ps) below the repair's own figure on the same routed
+# top, so the repair aims above zero by more than any of them: at 25 ps sign-off read +4.3 ps (run 58),
+# at 30 ps +14.4 ps (run 59).
+export ROUTED_SETUP_MARGIN = 30
 # Run 47's repair stopped at +10.5 ps, its later rounds undone, and sign-off read -0.13 ps. Extracting
 # every net exactly and keeping rounds of small gains took the same routed top to +15.7 ps in the
 # repair and +8.5 ps in sign-off (run 48).

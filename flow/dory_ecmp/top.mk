@@ -14,6 +14,9 @@ TOP_BANK_VIEWS ?= $(BANK_VIEWS)
 export BANK_LEF := $(TOP_BANK_VIEWS)/ecmp_bank.lef
 export BANK_LIB_SLOW := $(TOP_BANK_VIEWS)/ecmp_bank_slow.lib
 export BANK_LIB_FAST := $(TOP_BANK_VIEWS)/ecmp_bank_fast.lib
+# The layout closes against the partition's port budgets: its timing views with the arcs at the budgets.
+export BANK_BUDGET_LIB_SLOW := $(TOP_BANK_VIEWS)/ecmp_bank_slow_budget.lib
+export BANK_BUDGET_LIB_FAST := $(TOP_BANK_VIEWS)/ecmp_bank_fast_budget.lib
 export BANK_VIEWS_DIR := $(abspath $(TOP_BANK_VIEWS))
 export BANK_GDS := $(abspath $(TOP_BANK_VIEWS))/ecmp_bank.gds
 
@@ -60,17 +63,24 @@ top-final: $(TOP_BUILD)/6_final.def
 # Nearly every register of the top is behind a clock gate. Gates of the smallest size gave their
 # branches 100 ps and more over the rest of the tree, so the top lets layout size them.
 TOP_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
-# The tree is held to 30 ps of skew, and timing is repaired once more on the routed wires.
+# The tree is held to 30 ps of skew, and timing is repaired once more on the routed wires. The stages
+# named in TOP_BUDGET_STAGES close against the partition's budget views, from global route on. Placed on
+# them too (run 55), the top met every budget but its placement and clock trees moved, and flat skew
+# rose to 133.4 ps; from the tree stage on (run 56), its repair left routed setup at -81 ps. Placement
+# and tree on the partition's own views, as in run 54, and the repairs from global route on against
+# the budgets left no budget miss (run 57).
+TOP_BUDGET_STAGES ?= grt route finish
 top_flow = $(call place_and_route,dory_ecmp,flow/dory_ecmp/config.mk,$(TOP_FLOW),$(TOP_SYNTH)/dory_ecmp.v,$(TOP_SDC), \
   DONT_USE_CELLS='$(TOP_DONT_USE)' CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(call cts_skew_bound,30)' \
-  POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) LAYER_PARASITICS_FILE=$(WIRE_ESTIMATES_TCL) $(1))
+  POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) LAYER_PARASITICS_FILE=$(WIRE_ESTIMATES_TCL) \
+  $(if $(filter $(1),$(TOP_BUDGET_STAGES)),BANK_BUDGET_VIEWS=1) $(1))
 
 # The flow's own make does not see the hooks, so a stage's results are cleared before it is run again.
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dory_ecmp/partition_clocks.tcl flow/dory_ecmp/cts.tcl flow/dory_ecmp/scan_restitch.tcl flow/dory_ecmp/scan_enable.tcl
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_*
 	$(call top_flow,cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dory_ecmp/channel.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dory_ecmp/channel.tcl $(BANK_BUDGET_LIB_SLOW) $(BANK_BUDGET_LIB_FAST)
 	rm -f $(TOP_RESULTS)/5_*
 	$(call top_flow,grt)
 
