@@ -72,6 +72,8 @@ prove_layout = mkdir -p $(2) && \
 cts_skew_bound = -max_skew $(1)
 # after detailed routing: repair on extracted wires, to ROUTED_SETUP_MARGIN and ROUTED_HOLD_MARGIN
 ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
+# procedure keep_nets_on_layers, for a level's hooks that give nets their routing layers
+export NET_LAYERS_TCL := $(abspath tools/net_layers.tcl)
 
 # wire estimates of a level's stages, foretold from the extraction rules
 WIRE_ESTIMATES_TCL := $(abspath tools/wire_estimates.tcl)
