@@ -92,7 +92,8 @@ foreach half {west east} pair {{0 1} {2 3}} {
   }
 }
 global_connect
-set_net_routing -layers M6-M7 [get_nets [lmap net $::trunk_nets { $net getName }]]
+source $::env(NET_LAYERS_TCL)
+keep_nets_on_layers [get_nets [lmap net $::trunk_nets { $net getName }]] M6-M7
 
 # Trunk wires keep twice the spacing from their neighbours. At the default rule the router's neighbours
 # decided each branch's coupling: bank 0's branch wire read 36.7 fF against 25.7 fF for bank 3's of the
