@@ -55,6 +55,12 @@ top, make signoff          da55bd8   sign-off     +6.3       0          +11.4   
 partition, make signoff 7  da55bd8   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 top, make signoff, 1.0     de6b1c0   sign-off     +8.5       0          +13.1          2,427 tracks     0 DRC     14,484 um2              dory_ecmp_signoff
 partition, make signoff 8  de6b1c0   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, run 55, budget views  d991f17   GDS          +15.4 rp.  0          +16.1 rp.      1,782 tracks     0 router  n/a                     dory_ecmp_route
+top, run 57, views at GRT  d991f17   sign-off sub -4.2       -7.8       +3.8           2,581 tracks     0 router  n/a                     dory_ecmp_route
+top, run 59, margin 30     d991f17   sign-off sub +14.4      0          +4.1           2,581 tracks     0 router  n/a                     dory_ecmp_route
+top, run 61, grid, trunk   d991f17   route        -132.6 rp. -19,907    +16.1 rp.      519 tracks       n/a       n/a                     dory_ecmp_route
+top, make signoff, 1.1     d991f17   sign-off     +14.4      0          +4.1           2,581 tracks     0 DRC     14,478 um2              dory_ecmp_signoff
+partition, make signoff 9  d991f17   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -92,3 +98,8 @@ de6b1c0 on which release 1.0 rests, repeats run 50.
 
 The top's run r7 was made on the RTL of commit 7074367 with the constraints of that time, before the
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).
+
+Runs 55 to 59 and 61 were made on scratch copies of run 54's stages with the working tree that d991f17
+took in (run 61 with the grid of f95d3f5 and the trunk held to its span); rp. marks the routed repair's
+own last figures, and sign-off sub the sign-off command's slack and electrical checks alone. Run 60 is
+the make signoff of d991f17, on which release 1.1 rests; its top repeats run 59.

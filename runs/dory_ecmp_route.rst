@@ -546,3 +546,69 @@ clock tree's balance, so 27a6f68 took the grid back to the mesh of a61f6a9, and 
 of de6b1c0) builds the layouts of run 50 again. Keeping the trunk's own wires out of the router's
 choice (a pre-routed trunk) is the step that the grid needs before it can return.
 
+
+Runs 55 to 59: the top closes against the partition port budgets
+-----------------------------------------------------------------
+
+In run 54 the top's side missed the partition port budgets in 28 places (input setup in four
+placements up to 498.7 ps against 355 ps, output hold in six down to -31.4 ps), while flat timing
+across both levels met every path: the top's flow repaired against the partition's own timing view,
+which lets the top use the partition's slack. Commit 7c5cfbe adds budget views: the partition's timing
+view of each corner with every port's arcs moved by the partition's own slack against its budget at
+that port (``scripts/port_slacks.tcl``, ``scripts/budget_view.py``). Read on run 54's routed top, the
+budget view gave the worst input setup at -150.4 ps and output hold at -43.9 ps, where the project's
+budget check reads -143.7 and -31.4 ps (the view's hold carries the 8 ps hold uncertainty on top).
+
+Runs 55 to 59 were made on scratch copies of run 54's partition and top stages, with the working tree
+that d991f17 took in, at the flow's thread counts. They differ in the stages that read the budget views
+(every stage, the tree stage on, or global route (GRT) on) and in the routed setup margin:
+
+====================================  ==============  ==============  ==============  ==============  ==============
+Figure                                Run 55          Run 56          Run 57          Run 58          Run 59
+====================================  ==============  ==============  ==============  ==============  ==============
+Budget views in                       every stage     tree on         GRT on          GRT on          GRT on
+Routed setup margin                   15 ps           15 ps           15 ps           25 ps           30 ps
+Placement and tree                    new             as run 54       as run 54       as run 57       as run 57
+Hold buffers at global route          3,173           2,201           4,058           as run 57       as run 57
+Global-route overflow                 1,782 tracks    3,129 tracks    2,581 tracks    as run 57       as run 57
+Routed repair, last round kept        +15.4 / 16.1    -81.2 / 10.2    +15.4 / 16.0    +25.3 / 16.0    +30.5 / 16.0
+Partition budget misses               4 (latency)     not run         0               0               0
+Worst budget margin                   +8.4 ps         not run         +9.6 ps         +8.6 ps         +8.8 ps
+Flat skew, slow corner                133.4 ps        not run         107.2 ps        107.2 ps        107.2 ps
+Sign-off setup / hold (slack only)    not run         not run         -4.2 / +3.8     +4.3 / +4.0     +14.4 / +4.1
+Sign-off electrical                   not run         not run         pass            pass            pass
+====================================  ==============  ==============  ==============  ==============  ==============
+
+Run 55 placed on the budget views: every budget held, but the placement and both of the top's clock
+trees changed with it. The register tree's root took 12 pads where run 54 took 11 (its estimate 522.3
+ps against the partitions' 511.0 ps), the port registers' tap came 31 ps late at the tree stage, and
+once routed the top's registers spread from 497.7 to 597.1 ps, so flat skew rose to 133.4 ps (limit
+120 ps). The trunk's root net was also routed round the strip again (353.4 um against 280.1 um, down
+to y = 302 um and back), so every partition clock pin came about 18 ps later and bank 0's reached
+316.4 ps, outside its 283 +- 30 ps target. Run 56 kept run 54's placement and tree and read the budget
+views from the tree stage on; its repair after the tree left the routed top at -81.2 ps, which the
+routed repair did not mend. Run 57 read them from global route on: placement and both trees are run
+54's, the global-route repair inserted 4,058 hold buffers (2,018 in run 54) for the output-hold
+budgets, and the budgets held in all eight placements with the clock targets met.
+
+Sign-off read run 57's setup at -4.2 ps, on two paths from bank 4's queue to its stage registers,
+19.6 ps below the routed repair's own +15.4 ps; the earlier gaps were 4.7 ps (run 37) and 12.9 ps
+(run 33). Runs 58 and 59 start from run 57's global route with the routed repair aimed at +25 and
++30 ps; the flow keeps 30 ps. Hold is read at the fast corner on a top input port (``req_key[403]``
+into the ingress register), 4.1 ps in run 59 against 13.1 ps in run 54; the repair's own hold figure
+is 16.0 ps in both.
+
+Run 60 is the top of the make signoff on a clean checkout of d991f17, which repeats run 59 to the last
+digit of its routed repair and global route.
+
+Run 61: the partitions' own grid again, with the trunk held to its span
+-----------------------------------------------------------------------
+
+Run 61 took the grid of f95d3f5 (runs 51 and 53) through the flow of d991f17 on a scratch copy of its
+partition and synthesis, from the floorplan, with every trunk net held to the span of its pins plus 5%
+and 10 um by the router's greatest-length setting, which routes such nets first and lets them give way
+last (the root net to 289.2 um for a 265.9 um span). Global route overflowed by 519 tracks, but the
+grid moved the placement: the register tree's root needed 6 pads where the mesh's placement takes 11,
+and setup read -160.9 ps at global route (TNS -19.0 ns, on top-internal paths such as ``u_core_regs``
+to ``u_down_list``) and -132.6 ps after three rounds of the routed repair. The run was stopped there,
+before its trunk's routed length or the drop could be read, and the flow keeps the mesh.

@@ -338,3 +338,40 @@ and +15.2 ps fast; insertion 555.4 ps slow and 352.1 ps fast; flat skew 106.1 an
 pin order, the scan-enable tree, both levels' scan shift and the four-state run passed; the views were
 built and checked. The partition budgets missed in 28 places (integration notes, section Port
 budgets), the one own check that failed. Every open item is in ``signoff/pending``.
+
+make signoff on d991f17: release 1.1
+------------------------------------
+
+Release 1.1 rests on the make signoff on a clean checkout of d991f17 (run 60), which took 70 minutes
+end to end. The top's flow repairs against the partition's budget views from global route on
+(``runs/dory_ecmp_route.rst``, runs 55 to 59), and its layout repeated run 59's. The partition is
+unchanged and passed its whole sign-off again (SIGNOFF PASS, 28 checks, setup +11.0 ps, hold +14.8 ps,
+139.7 mW, drop 0.475%). The top ended open with nothing failed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  power        4 of 4 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 3.1984 % (at most 2.3), 22.4 mV at u_bank7 (515.424, 76.944)
+           fail drop/VSS: 3.1919 % (at most 2.3), 22.3 mV at u_bank5 (249.515, 78.72)
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF OPEN dory_ecmp (not signed off): 27 passed; open: mutants, ir, record; not applicable:
+   frozen, antenna, rebuilt, faults
+
+Setup +14.4 ps and hold +4.1 ps (fast corner, the top input ``req_key[403]`` into its ingress
+register); power 1,148.4 mW, cell area 14,478 um2, wire length 1.278 m, 82,989 timed endpoints, 14
+exceptions. The project's own checks all passed: flat setup +13.2 ps, flat hold +23.6 ps slow and
++15.2 ps fast; insertion 563.4 ps slow and 345.0 ps fast; flat skew 107.2 and 72.2 ps (83.4 and 51.1 ps
+in each partition); hold cells 4.23% of the top's area, 3.82% flat, 3.61% of the partition's; SLVT
+13.80% of the top's cells; utilization 68.5%; pin order, the scan-enable tree, both levels' scan shift
+and the four-state run; the views were built and checked. The partition budgets held in all eight
+placements with no miss (least margins 37.0 ps in ``func`` at the slow corner, 31.9 ps at the fast
+one, 45.3 and 8.8 ps in ``shift``), and every clock pin and port-register group met its latency target.
+Every open item is in ``signoff/pending``.
