@@ -28,19 +28,19 @@ most 645 ps from ``clk`` to any flop or SRAM clock pin, and skew is at most
    * - Point
      - Slow corner
      - Fast corner
-     - Measured (make signoff, de6b1c0, run 54)
+     - Measured (make signoff, d991f17, run 60)
    * - ``core_clk`` at the block's port registers, mean
      - 529 ps
      - 318 ps
-     - 519.8 to 554.0 ps (mean 544.3), and 295.5 to 341.3 ps (mean 329.2)
+     - 519.3 to 553.5 ps (mean 544.3), and 294.9 to 340.9 ps (mean 329.1)
    * - ``core_clk`` at every partition clock pin
      - 283 ps
      - 178 ps
-     - 279.1 to 297.5 ps, and 172.8 to 187.3 ps
+     - 286.0 to 309.5 ps, and 177.7 to 196.4 ps
    * - ``core_clk`` at a partition's port registers, mean
      - 518 ps
      - 308 ps
-     - 510.9 to 529.5 ps, and 301.8 to 316.3 ps
+     - 517.9 to 541.7 ps, and 306.7 to 325.5 ps
 
 Every target holds within 30 ps, and the measured figures are flat, with
 extracted parasitics, in all eight placements (``make partition-budgets``). The
@@ -57,8 +57,10 @@ placements. It is the partitions' port-register target less the partition's own
 insertion to its port registers (235.0 ps slow, 129.7 ps fast, partition alone).
 Each bank's stage registers hang on a tap beside its partition's clock pin and
 are padded to its port registers, so hold across the partition boundary sees only
-local skew. Insertion delay reached 555.4 ps at the slow corner against the
-645 ps limit (make signoff, de6b1c0, run 54).
+local skew. Insertion delay reached 563.4 ps at the slow corner against the
+645 ps limit (make signoff, d991f17, run 60). Bank 0's clock pin is the latest,
+3.5 ps inside its tolerance at the slow corner, because the trunk's root net is
+routed round the strip (``runs/dory_ecmp_route.rst``, runs 53 and 55).
 
 Port budgets
 ============
@@ -106,29 +108,27 @@ in the make signoff of bd322c8 (run 49). The partition keeps
 register to its pin.
 
 The top's side of these budgets was measured flat in all eight placements, at the
-slow and fast corners in both modes (make signoff, de6b1c0, run 54), and it misses
-them in 28 places, so they do not hold as written yet:
+slow and fast corners in both modes (make signoff, d991f17, run 60), and it meets
+every one of them:
 
-* Input setup, ``func``, slow corner: the top's stage-to-pin paths take up to
-  498.7 ps (``u_bank2/req_gap[3]``) against 355 ps, in four of eight placements
-  (banks 0, 1, 2 and 4, on requests and ``tick``). Flat timing across both levels
-  meets these paths, because the partition's side has slack left.
-* Output hold: the return-stage registers are clocked up to 31.4 ps after the
-  partition's port registers (``u_bank6/res_next_hop[14]``, slow corner; 20.1 ps
-  at the fast corner), so the top's side reads below the 0 ps hold budget in six
-  placements, in both modes. Flat hold meets these paths, because the partition's
-  output paths have clock-to-output to spare.
-* ``shift`` setup is met at every partition port. The scan ports took up to
-  2,635.8 ps (``u_bank6/scan_in[1]``) against the 2.0 ns that the budget gave
-  until 0283259, which had left out the crossing (run 49, 60 misses in all).
+* Input setup, ``func``, slow corner: at most 318.0 ps against 355 ps
+  (``u_bank2/req_set[2]``); input hold at least 31.9 ps (fast corner).
+* Output setup, ``func``: the top needs an output at most 303.2 ps after the
+  mean arrival (``u_bank0/rd_data[10]``), which leaves 51.8 ps of the 355 ps.
+* Output hold: the top needs every output held for no more than 0 ps; the least
+  margin is 35.3 ps in ``func`` (``u_bank6/res_valid``, fast corner) and 8.8 ps
+  in ``shift`` (``u_bank3/scan_out[2]``, fast corner).
+* ``shift`` setup: the scan ports take at most 2,580.9 ps in and 2,651.8 ps out
+  against 3.0 ns.
 
-The input setup misses come from the stage registers' placement: bank 2's stand
-at the end of its partition nearest its queue, 90 um from its request pins, and
-reach them through up to five repeaters (342 ps). The top's flow closes against
-the partition's timing model, which allows this, rather than against the
-budgets; closing the budgets needs them in the top's own repair and the stage
-registers held near their pins. Until then a top that reuses the partition must
-time it flat, as the project's checks do.
+The top meets the budgets, not only flat timing, because its flow repairs from
+global route on against budget views of the partition: the partition's timing
+view of each corner with every port's arcs moved by the partition's own slack
+against its budget at that port (``make bank-budget-views``). With the partition's
+own views the top used the partition's slack instead, and missed the budgets in
+28 places while flat timing met every path (make signoff, de6b1c0, run 54). A top
+that reuses the partition can close against the budget views alone; the
+partition's own views remain the hand-off views for timing the block.
 
 Pin order
 =========
@@ -210,7 +210,7 @@ The block has 40 scan chains, each with its own input and output pin on the
 north edge. Chains 0 to 31 are the four chains of each partition, 32 to 38 the
 top's core-clock chains and 39 its fabric-clock chain, so no chain crosses
 between clocks. The lengths below were traced from the routed netlists of both
-levels (make signoff, de6b1c0); the top's chains keep their lengths when
+levels (make signoff, d991f17, run 60, as in de6b1c0); the top's chains keep their lengths when
 they are walked again after the clock tree.
 
 .. list-table:: Scan chains
@@ -401,7 +401,7 @@ Measured figures
 The block is not signed off: the partition passes its whole sign-off, and the
 top's sign-off is open on the items listed in ``signoff/pending``. The figures
 below come from the run of ``make signoff`` on a clean checkout of commit
-de6b1c0 (run 54, release 1.0); flat figures are the project's own checks across both levels
+d991f17 (run 60, release 1.1); flat figures are the project's own checks across both levels
 with extracted parasitics, the rest are the sign-off command's. Timing rests on
 the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
 
@@ -420,22 +420,25 @@ the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
      - +23.6 ps slow, +15.2 ps fast (met)
    * - Setup and hold of the top, sign-off
      - no violation
-     - setup +8.5 ps, hold +13.1 ps in both modes (met)
+     - setup +14.4 ps, hold +4.1 ps in both modes (met)
+   * - Partition port budgets and latency targets, all eight placements
+     - no miss
+     - no miss; least margin 31.9 ps in ``func``, 8.8 ps in ``shift`` (met)
    * - Insertion delay, ``clk`` to any clock pin
      - at most 645 ps
-     - 555.4 ps slow, 352.1 ps fast (met)
+     - 563.4 ps slow, 345.0 ps fast (met)
    * - Skew, flat across every partition instance and the top
      - at most 120 ps
-     - 106.1 ps slow, 84.2 ps fast (met); 83.4 ps in each partition
+     - 107.2 ps slow, 72.2 ps fast (met); 83.4 ps in each partition
    * - Clock-pin slew, typical corner
      - at most 60 ps
      - met in both modes
    * - Hold buffers
      - under 7% of cell area
-     - 3.13% of the top's, 3.44% flat, 3.61% of the partition's (met)
+     - 4.23% of the top's, 3.82% flat, 3.61% of the partition's (met)
    * - SLVT cells
      - at most 25% of cells
-     - 15.9% of the top's, 16.1% of the partition's (met)
+     - 13.8% of the top's, 16.1% of the partition's (met)
    * - Static IR drop, partition and top
      - 0.7% and 2.3% per rail
      - 0.475% in the partition; 3.20% on VDD and 3.19% on VSS at the top (missed;
@@ -443,7 +446,7 @@ the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
        tree's balance)
    * - Power, typical corner
      - none
-     - 1,148.7 mW, the eight partitions at 139.7 mW each included
+     - 1,148.4 mW, the eight partitions at 139.7 mW each included
    * - Die outline
      - near 1.8:1, fixed at RTL freeze
      - 632.016 x 351.000 um (1.80:1)
@@ -453,7 +456,7 @@ its own: the partition from its supply pins and the top from the bumps to the
 partition pins. The 3% per rail of the specification is split 0.7% to the
 partition and 2.3% to the top (specification, section IR drop).
 
-.. list-table:: Reference arrivals in the delivered constraints (``func``, make signoff, 9f187c5, run 47)
+.. list-table:: Reference arrivals in the delivered constraints (``func``, make signoff, d991f17, run 60)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -461,18 +464,18 @@ partition and 2.3% to the top (specification, section IR drop).
      - ``core_clk``, early and late
      - ``fabric_clk``, early and late
    * - slow
-     - 493.3 and 571.0 ps
-     - 103.5 and 122.1 ps
+     - 493.3 and 570.1 ps
+     - 103.7 and 122.7 ps
    * - typical
-     - 371.1 and 428.6 ps
-     - 78.8 and 92.4 ps
+     - 371.2 and 427.6 ps
+     - 79.2 and 92.6 ps
    * - fast
-     - 303.5 and 348.9 ps
-     - 65.3 and 76.9 ps
+     - 303.0 and 348.7 ps
+     - 65.8 and 76.7 ps
 
 Each file names its own reference registers in its first lines, the ``shift``
 files as well.
 
-The flat skew at the slow corner is the top's latest register (555.4 ps) against
-the partitions' SRAM clock pins (449.3 ps); the top's own registers span 64.2 ps,
-and each partition 83.4 ps, SRAM pins included.
+The flat skew at the slow corner is the top's latest register (563.4 ps) against
+the partitions' SRAM clock pins (456.2 ps); the top's own registers span 61.5 ps,
+and each partition 83.4 ps, SRAM pins included (run 60).

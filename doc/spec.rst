@@ -892,7 +892,28 @@ The typical corner was not measured by the project's check. In the make signoff
 of bd322c8 (run 49), and again in that of de6b1c0 (run 54), the clock pins arrived from 279.1 to 297.5 ps slow and 172.8 to
 187.3 ps fast, the partitions' port registers from 510.9 to 529.5 ps and 301.8 to
 316.3 ps, and the block's port registers at a mean of 544.3 and 329.2 ps, each
-within its tolerance.
+within its tolerance. In the make signoff of d991f17 (run 60), whose top repairs
+against the partition's budget views from global route on, the clock pins arrived
+from 286.0 to 309.5 ps slow and 177.7 to 196.4 ps fast, the partitions' port
+registers from 517.9 to 541.7 ps and 306.7 to 325.5 ps, and the block's port
+registers at a mean of 544.3 and 329.1 ps, each within its tolerance; bank 0's
+clock pin, 3.5 ps inside its tolerance at the slow corner, is the closest.
+
+Partition port budgets
+----------------------
+
+Every partition port has the budgets of the integration notes, section Port
+budgets: 355 ps of the 709 ps period on each side in ``func``, 3.0 ns in
+``shift``, and 0 for hold, counted from the mean arrival of ``core_clk`` at the
+partition's port registers. The top's flow repairs against them, not against the
+partition's own timing, from global route on: the partition enters those stages as
+its budget views, its timing view of each corner with every port's arcs moved by
+the partition's own slack against the budget at that port (setup and hold checks
+of inputs raised by their setup and hold slack, late clock-to-output raised by the
+setup slack, early clock-to-output lowered by the hold slack). A top that closes
+against these views leaves the partition's slack unused, so each side meets its
+half at every corner. Placement and the clock tree stay on the partition's own
+views, whose arrivals the tree is aligned to.
 
 Sizes and margins
 =================
