@@ -61,6 +61,7 @@ top, run 59, margin 30     d991f17   sign-off sub +14.4      0          +4.1    
 top, run 61, grid, trunk   d991f17   route        -132.6 rp. -19,907    +16.1 rp.      519 tracks       n/a       n/a                     dory_ecmp_route
 top, make signoff, 1.1     d991f17   sign-off     +14.4      0          +4.1           2,581 tracks     0 DRC     14,478 um2              dory_ecmp_signoff
 partition, make signoff 9  d991f17   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, run 62, grid at GRT   2946d37   route        -10.5 rp.  -13        +13.2 rp.      551 tracks       0 router  n/a                     dory_ecmp_route
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -100,6 +101,7 @@ The top's run r7 was made on the RTL of commit 7074367 with the constraints of t
 scan inputs were left untimed in mission mode; its worst setup path was functional (+15.5 ps).
 
 Runs 55 to 59 and 61 were made on scratch copies of run 54's stages with the working tree that d991f17
-took in (run 61 with the grid of f95d3f5 and the trunk held to its span); rp. marks the routed repair's
+took in (run 61 with the grid of f95d3f5 and the trunk held to its span), and run 62 on a copy of run
+60's placement and tree with that grid rebuilt before global route; rp. marks the routed repair's
 own last figures, and sign-off sub the sign-off command's slack and electrical checks alone. Run 60 is
 the make signoff of d991f17, on which release 1.1 rests; its top repeats run 59.

@@ -612,3 +612,33 @@ grid moved the placement: the register tree's root needed 6 pads where the mesh'
 and setup read -160.9 ps at global route (TNS -19.0 ns, on top-internal paths such as ``u_core_regs``
 to ``u_down_list``) and -132.6 ps after three rounds of the routed repair. The run was stopped there,
 before its trunk's routed length or the drop could be read, and the flow keeps the mesh.
+
+Run 62: the partitions' own grid rebuilt before global route
+------------------------------------------------------------
+
+Run 62 is run 52's way with the flow of 2946d37: on a scratch copy of run 60's placement and tree
+(built on the mesh), a hook at the start of global route removed the mesh (``pdngen -ripup`` and
+``-reset``), built the grid of f95d3f5 (a VDD and VSS pair astride each partition's centre column,
+the 5.4 um mesh from the partition's edge, 28 V6 cuts, 2.0 um M8 and M9) and held every trunk net to
+its pins' span plus 5% and 10 um, as in run 61; the bump feed points were those of f95d3f5.
+
+======================================  ========================  ========================
+Figure                                  Run 60 (mesh)             Run 62 (grid at GRT)
+======================================  ========================  ========================
+Global-route overflow                   2,581 tracks              551 tracks
+Setup at global route (flow)            +11.9 ps                  -78.8 ps
+Routed, before repair (setup / hold)    +3.0 / 9.9 ps             -88.0 / 1.0 ps
+Routed repair, last round kept          +30.5 / 16.0 ps           -10.5 / 13.2 ps (TNS -12.8 ps)
+Trunk root and north0 nets, routed      296 and 181 um            279 and 196 um
+Static drop, sign-off (VDD / VSS)       3.20% / 3.19%             1.05% / 0.74%
+Flat skew, slow corner                  107.2 ps                  115.7 ps
+Partition budget misses                 0                         5
+======================================  ========================  ========================
+
+The drop met its limit with room, its worst points now on clock buffers in the strip, and the trunk's
+root net kept its span. Timing did not close: the routed repair stopped 10.5 ps short; bank 0's clock
+pin came at 316.7 ps, outside 283 +- 30 ps, with its port registers at 549.0 ps, since its ``north0``
+branch net was routed over 196 um against its 189 um hold (181 um in run 60); and one ``shift`` output
+hold of bank 3 read -1.9 ps. The run was judged by the sign-off command's drop check and the project's flat
+checks only, and the flow keeps the mesh. The next step is this hook in the flow, with the trunk's
+branch nets held too and the routed repair taken to its margin.
