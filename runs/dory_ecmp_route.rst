@@ -639,6 +639,7 @@ The drop met its limit with room, its worst points now on clock buffers in the s
 root net kept its span. Timing did not close: the routed repair stopped 10.5 ps short; bank 0's clock
 pin came at 316.7 ps, outside 283 +- 30 ps, with its port registers at 549.0 ps, since its ``north0``
 branch net was routed over 196 um against its 189 um hold (181 um in run 60); and one ``shift`` output
-hold of bank 3 read -1.9 ps. The run was judged by the sign-off command's drop check and the project's flat
-checks only, and the flow keeps the mesh. The next step is this hook in the flow, with the trunk's
+hold of bank 3 read -1.9 ps. The run was judged by the sign-off command's drop and grid checks (the grid
+check passed: no supply pin or shape cut off, both rails fed) and the project's flat checks; its
+slack, DRC and LVS were not run, and the flow keeps the mesh. The next step is this hook in the flow, with the trunk's
 branch nets held too and the routed repair taken to its margin.
