@@ -73,10 +73,15 @@ export SETUP_SLACK_MARGIN = 0
 # detailed placement, they let the repair after it put inverter pairs into scan links, which the scan
 # restitch of the tree stage does not follow.
 export PRE_GLOBAL_ROUTE_TCL = flow/dory_ecmp/channel.tcl
-# The strip still asks for 600 to 2,400 more horizontal tracks than the global router allows, while the
-# middle channel no longer overflows (runs 41 to 47). The route goes on to the detailed router, which leaves
-# no violation, so that the top has a GDS and a whole sign-off while this is open.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The router's rounds stop as soon as every gcell edge has a free track, whatever is left above the
+# layer adjustment's 25% reserve: the first route of run 60 stopped after nine rounds at 2,581 tracks,
+# and so did that of run 64 with 100 rounds allowed. The repairs of this stage then add about 15,000
+# buffers, and the incremental routes after them stop in the same way (2,230 tracks in run 60). The
+# stage therefore ends with a whole route of the repaired netlist, which the detailed router follows:
+# 82 tracks in run 64, against 2,230. The route is taken with that overflow, without allowing
+# congestion; it is listed as open.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = flow/dory_ecmp/global_route.tcl
 
 # detailed route: timing, hold and slew repaired again on extracted wires. Sign-off read hold at the fast
 # corner 10.3 ps (run 28) and 12.8 ps (run 43) below the repair's own figure, since it picks the
