@@ -57,13 +57,16 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := bank-final bank-views bank-budget-views bank-eq top-final top-eq views
 SIGNOFF_SCRIPTS := bank-metrics top-metrics flat-timing partition-budgets top-scan-enable-check bank-scan-shift top-scan-shift \
   x-check
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with both levels' figures, for a release.
+SIGNOFF_RECORD ?=
+signoff_record := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 signoff:
 	$(MAKE) -j1 $(SIGNOFF_STEPS)
 	mkdir -p $(SIGNOFF_OUT)
 	failed=""; \
-	$(SIGNOFF) run signoff/ecmp_bank.toml --out $(SIGNOFF_OUT)/ecmp_bank > $(SIGNOFF_OUT)_ecmp_bank.log 2>&1 || failed="$$failed ecmp_bank"; \
+	$(SIGNOFF) run signoff/ecmp_bank.toml $(signoff_record) --out $(SIGNOFF_OUT)/ecmp_bank > $(SIGNOFF_OUT)_ecmp_bank.log 2>&1 || failed="$$failed ecmp_bank"; \
 	tail -1 $(SIGNOFF_OUT)_ecmp_bank.log; \
-	$(SIGNOFF) run signoff/dory_ecmp.toml --out $(SIGNOFF_OUT)/dory_ecmp > $(SIGNOFF_OUT)_dory_ecmp.log 2>&1 || failed="$$failed dory_ecmp"; \
+	$(SIGNOFF) run signoff/dory_ecmp.toml $(signoff_record) --out $(SIGNOFF_OUT)/dory_ecmp > $(SIGNOFF_OUT)_dory_ecmp.log 2>&1 || failed="$$failed dory_ecmp"; \
 	tail -1 $(SIGNOFF_OUT)_dory_ecmp.log; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) -j1 $$step TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb || failed="$$failed $$step"; \
