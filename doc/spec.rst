@@ -1041,12 +1041,30 @@ The analysis assumes:
   square, and each bump feeds its rail at the crossing and at points 4 and 8 um
   from it along both straps (``make top-bumps`` writes them for sign-off).
 * M8 and M9 have the extraction rules' resistance.
-* SRAM power is taken at full activity, 4 mW per ``fakeregfile_128x64`` and 6 mW
-  per ``fakeram_256x128``, which is 56 mW per partition and 448 mW for the block.
+* SRAM power is the power that each macro's Liberty gives at the workload, plus
+  an addition that brings it to at least the figure that the requirements assume
+  at full activity, 4 mW per ``fakeregfile_128x64`` and 6 mW per
+  ``fakeram_256x128``. The ``fakeregfile_128x64`` draws 7.7 mW at the workload,
+  above its 4 mW, and gets no addition; the ``fakeram_256x128`` draws 3.92 mW and
+  gets 2.1 mW, 6.0 mW in all. The eight 128x64 and four 256x128 of a partition
+  then draw 85.8 mW, against the 56 mW that the requirements' figures give.
   Logic power comes from the activity of the workload run.
 
-The SRAM power alone is about 2.5 W/mm2 over the die, and about 6 mA per bump at
-0.7 V (estimate).
+On the layout of release 1.1 (d991f17) the partition draws 92.1 mW, about
+132 mA on each rail, of which 85.8 mW is SRAM power; the eight partitions draw
+737 mW and the top's own cells about 30 mW (sign-off power and drop on that
+layout, run 63 of the top-level sign-off record). The SRAM power alone is about
+3.1 W/mm2 over the die, and about 8 mA per bump at 0.7 V (estimate). Each
+partition's 132 mA enters its 32 M6 straps per rail from the top's M7, which
+crosses them every 5.4 um with eight V6 cuts a crossing; M8 and M9 carry the
+whole block's 1.1 A per rail from the 120 bumps of each rail.
+
+With that current the drop of release 1.1's layout is 0.313% in the partition, and 2.11% on VDD
+(14.8 mV, at ``u_bank7``) and 2.10% on VSS (14.7 mV, at ``u_bank5``) at the top, against 2.3%: 0.19
+points of margin, and 2.42% at most for a cell inside a partition against the 3% (run 63 of the
+top-level sign-off record). With one layer's and its cuts' resistance taken to a thousandth in turn,
+the top's VDD drop fell to 1.75% without M9, 1.60% without M8, 1.41% without M7 and 0.81% without M6
+and the partition pins, so the partitions' straps and the M7 mesh that joins them carry most of it.
 
 Latency budget
 --------------

@@ -62,6 +62,11 @@ top, run 61, grid, trunk   d991f17   route        -132.6 rp. -19,907    +16.1 rp
 top, make signoff, 1.1     d991f17   sign-off     +14.4      0          +4.1           2,581 tracks     0 DRC     14,478 um2              dory_ecmp_signoff
 partition, make signoff 9  d991f17   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 top, run 62, grid at GRT   2946d37   route        -10.5 rp.  -13        +13.2 rp.      551 tracks       0 router  n/a                     dory_ecmp_route
+top, run 63, new current   d991f17   sign-off sub n/a        n/a        n/a            n/a              n/a       767.6 mW, drop 2.11%    dory_ecmp_signoff
+top, run 64, whole route   0b7e86e   sign-off sub +20.6      0          +11.5          82 tracks        0 router  n/a                     dory_ecmp_route
+top, run 65, target 0.85   0b7e86e   global route n/a        n/a        n/a            98 tracks        n/a       n/a                     dory_ecmp_route
+top, run 66, partial       0b7e86e   global route -106.1     n/a        +6.1           6,692 tracks     n/a       n/a                     dory_ecmp_route
+top, run 67, lane bands    0b7e86e   global route -24.1      n/a        +8.5           5,060 tracks     n/a       n/a                     dory_ecmp_route
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -105,3 +110,8 @@ took in (run 61 with the grid of f95d3f5 and the trunk held to its span), and ru
 60's placement and tree with that grid rebuilt before global route; rp. marks the routed repair's
 own last figures, and sign-off sub the sign-off command's slack and electrical checks alone. Run 60 is
 the make signoff of d991f17, on which release 1.1 rests; its top repeats run 59.
+
+Runs 63 to 67 were made on scratch copies of run 60's build: run 63 on its layouts unchanged with the
+partition limits of e61329f, run 64 on its placement and tree with the flow of 0b7e86e from global
+route on, runs 65 to 67 placed anew with that flow and one change each, and stopped after global route
+(their overflow is that of the route at the end of the stage).

@@ -375,3 +375,48 @@ and the four-state run; the views were built and checked. The partition budgets 
 placements with no miss (least margins 37.0 ps in ``func`` at the slow corner, 31.9 ps at the fast
 one, 45.3 and 8.8 ps in ``shift``), and every clock pin and port-register group met its latency target.
 Every open item is in ``signoff/pending``.
+
+Run 63: release 1.1's layout with the specification's SRAM current
+------------------------------------------------------------------
+
+The partition's limits now add to each SRAM only what brings it to the specification's full-activity
+figure: nothing to the ``fakeregfile_128x64`` (7.7 mW from its Liberty at the workload) and 2.1 mW to
+the ``fakeram_256x128`` (3.92 mW). Run 63 took the layouts of run 60 (d991f17) unchanged, with the
+limits of e61329f, on a scratch checkout: the partition's whole sign-off (``--record`` in that checkout
+only, so that its power counts at the top), then the top's ``--only power,ir``.
+
+.. code-block:: text
+
+   ecmp_bank   SIGNOFF PASS ecmp_bank: 27 passed; not applicable: frozen, antenna, rebuilt,
+               levels, goals, faults, record
+               power_mw=92.12 (macros 85.81) ir_drop_pct=0.313 setup +11.0 ps hold +14.8 ps
+   dory_ecmp   PASS  power        4 of 4 items passed
+                 note: each ecmp_bank counts with the 92.12 mW of its own run
+               ir   drop/VDD: 2.1089 % (at most 2.3), 14.8 mV at u_bank7 (515.424, 76.944)
+                    drop/VSS: 2.1046 % (at most 2.3), 14.7 mV at u_bank5 (249.515, 78.72)
+               power_mw=767.58 (partitions 736.96, the top's own cells 30.62)
+
+Both rails meet the limit on the mesh with 0.19 points (1.3 mV) of margin, so the mesh stays. The
+check itself failed only on its pending row, which had nothing left to hold; the row was taken out.
+
+The layer breakdown repeats run 28's way: the same static analysis (OpenROAD's, single-threaded, with
+the layout, the instance powers of this run's power check, 92.12 mW on each partition, the kit's sheet
+and cut resistances and the 1,800 bump feed points of each rail), once as it is and once with one metal
+and the cuts below it taken to a thousandth of their resistance. As it is, it gave the check's own
+2.11% and 2.10%.
+
+=============================  ==============  ==============
+Resistance taken out           VDD drop        VSS drop
+=============================  ==============  ==============
+none                           2.11%           2.10%
+M9 and V8                      1.75%           1.85%
+M8 and V7                      1.60%           1.46%
+M7 and V6                      1.41%           1.57%
+M6 and V5                      0.81%           0.72%
+M1 to M5 and V1 to V4          2.11%           not run
+=============================  ==============  ==============
+
+M6, which holds the partitions' supply pins, carries the largest share (1.3 points on VDD), then M7
+with its V6 cuts to those pins (0.7), M8 (0.5) and M9 (0.4); the shares overlap, since the worst point
+moves from one analysis to the next. The lower layers carry nothing of it: the worst points are on
+partitions.
