@@ -74,14 +74,14 @@ export SETUP_SLACK_MARGIN = 0
 # restitch of the tree stage does not follow.
 export PRE_GLOBAL_ROUTE_TCL = flow/dory_ecmp/channel.tcl
 # The router's rounds stop as soon as every gcell edge has a free track, whatever is left above the
-# layer adjustment's 25% reserve: the first route of run 60 stopped after nine rounds at 2,581 tracks,
-# and so did that of run 64 with 100 rounds allowed. The repairs of this stage then add about 15,000
-# buffers, and the incremental routes after them stop in the same way (2,230 tracks in run 60). The
-# stage therefore ends with a whole route of the repaired netlist, which the detailed router follows:
-# 82 tracks in run 64, against 2,230. The route is taken with that overflow, without allowing
-# congestion; it is listed as open.
+# layer adjustment's 25% reserve: the first route of run 60 stopped after nine of its thirty rounds at
+# 2,581 tracks, and so did that of run 64 with 100 allowed; the incremental routes after the stage's
+# repairs stop the same way (2,230 tracks). The route is taken with that overflow, without allowing
+# congestion, and the detailed router leaves no violation; the overflow is listed as open. A whole route
+# of the repaired netlist at the end of the stage took it to 82 tracks (runs 64 and 68), but it moved the
+# clock nets' routes too, and the eight result-valid port registers then came 36.5 ps before the mean of
+# the port registers at the fast corner, against 35.45 ps (run 68).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
-export POST_GLOBAL_ROUTE_TCL = flow/dory_ecmp/global_route.tcl
 
 # detailed route: timing, hold and slew repaired again on extracted wires. Sign-off read hold at the fast
 # corner 10.3 ps (run 28) and 12.8 ps (run 43) below the repair's own figure, since it picks the

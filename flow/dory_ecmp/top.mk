@@ -80,7 +80,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/dory_ecmp/partition_cl
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_*
 	$(call top_flow,cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dory_ecmp/channel.tcl flow/dory_ecmp/global_route.tcl $(BANK_BUDGET_LIB_SLOW) $(BANK_BUDGET_LIB_FAST)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/dory_ecmp/channel.tcl $(BANK_BUDGET_LIB_SLOW) $(BANK_BUDGET_LIB_FAST)
 	rm -f $(TOP_RESULTS)/5_*
 	$(call top_flow,grt)
 
