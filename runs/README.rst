@@ -67,6 +67,7 @@ top, run 64, whole route   0b7e86e   sign-off sub +20.6      0          +11.5   
 top, run 65, target 0.85   0b7e86e   global route n/a        n/a        n/a            98 tracks        n/a       n/a                     dory_ecmp_route
 top, run 66, partial       0b7e86e   global route -106.1     n/a        +6.1           6,692 tracks     n/a       n/a                     dory_ecmp_route
 top, run 67, lane bands    0b7e86e   global route -24.1      n/a        +8.5           5,060 tracks     n/a       n/a                     dory_ecmp_route
+top, make signoff, run 68  27114d6   sign-off     +20.6      0          +11.5          82 tracks        0 DRC     14,496 um2              dory_ecmp_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan

@@ -420,3 +420,31 @@ M6, which holds the partitions' supply pins, carries the largest share (1.3 poin
 with its V6 cuts to those pins (0.7), M8 (0.5) and M9 (0.4); the shares overlap, since the worst point
 moves from one analysis to the next. The lower layers carry nothing of it: the worst points are on
 partitions.
+
+Run 68: make signoff on 27114d6, the whole route at the end of global route
+---------------------------------------------------------------------------
+
+``make signoff SIGNOFF_RECORD=1`` on a clean checkout of 27114d6 (62 minutes) built both levels with
+the whole route of run 64 at the end of the top's global route, and repeated run 64 to the last digit
+of its global route (2,581 tracks at the first route, 82 at the whole route) and routed repair (+30.3 ps,
++16.0 ps). The partition passed (27 checks; its record renewed, 92.12 mW, drop 0.313%). The top failed
+one item of one check:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/FF/core_clk: 0.036479 ns (at most 0.03545),
+           u_reorder.skid_valid[2]$_SDFFE_PP0P_/CLK at 0.2939, mean 0.3303; 8 of 642 port registers over
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dory_ecmp (not signed off): 27 passed; failed: clocks; open: mutants
+
+Setup +20.6 ps, hold +11.5 ps, power 767.58 mW, cell area 14,496 um2, wire 1.281 m. The whole route
+rerouted the clock nets as well: insertion fell from 563.4 to 553.2 ps at the slow corner and flat skew
+from 107.2 to 94.4 ps, but the leaf of the eight result-valid registers (``skid_valid`` and
+``res_valid`` of the reorder stage) came 2.8 ps earlier at the fast corner (292.1 ps against 294.9 ps
+in run 60, by the project's flat arrivals), and those registers left the port-skew window by 1.0 ps.
+The project's own checks all passed in that run. The whole route was taken back (a581df2), and the
+record it wrote was not kept.
