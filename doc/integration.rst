@@ -28,7 +28,7 @@ most 645 ps from ``clk`` to any flop or SRAM clock pin, and skew is at most
    * - Point
      - Slow corner
      - Fast corner
-     - Measured (make signoff, d991f17, run 60)
+     - Measured (make signoff, a581df2, run 69)
    * - ``core_clk`` at the block's port registers, mean
      - 529 ps
      - 318 ps
@@ -58,7 +58,7 @@ insertion to its port registers (235.0 ps slow, 129.7 ps fast, partition alone).
 Each bank's stage registers hang on a tap beside its partition's clock pin and
 are padded to its port registers, so hold across the partition boundary sees only
 local skew. Insertion delay reached 563.4 ps at the slow corner against the
-645 ps limit (make signoff, d991f17, run 60). Bank 0's clock pin is the latest,
+645 ps limit (make signoff, a581df2, run 69). Bank 0's clock pin is the latest,
 3.5 ps inside its tolerance at the slow corner, because the trunk's root net is
 routed round the strip (``runs/dory_ecmp_route.rst``, runs 53 and 55).
 
@@ -108,7 +108,7 @@ in the make signoff of bd322c8 (run 49). The partition keeps
 register to its pin.
 
 The top's side of these budgets was measured flat in all eight placements, at the
-slow and fast corners in both modes (make signoff, d991f17, run 60), and it meets
+slow and fast corners in both modes (make signoff, a581df2, run 69), and it meets
 every one of them:
 
 * Input setup, ``func``, slow corner: at most 318.0 ps against 355 ps
@@ -210,7 +210,7 @@ The block has 40 scan chains, each with its own input and output pin on the
 north edge. Chains 0 to 31 are the four chains of each partition, 32 to 38 the
 top's core-clock chains and 39 its fabric-clock chain, so no chain crosses
 between clocks. The lengths below were traced from the routed netlists of both
-levels (make signoff, d991f17, run 60, as in de6b1c0); the top's chains keep their lengths when
+levels (make signoff, a581df2, run 69, as in de6b1c0); the top's chains keep their lengths when
 they are walked again after the clock tree.
 
 .. list-table:: Scan chains
@@ -401,7 +401,7 @@ Measured figures
 The block is not signed off: the partition passes its whole sign-off, and the
 top's sign-off is open on the items listed in ``signoff/pending``. The figures
 below come from the run of ``make signoff`` on a clean checkout of commit
-d991f17 (run 60, release 1.1); flat figures are the project's own checks across both levels
+a581df2 (run 69, release 1.2, whose layouts repeat those of run 60 byte for byte); flat figures are the project's own checks across both levels
 with extracted parasitics, the rest are the sign-off command's. Timing rests on
 the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
 
@@ -441,12 +441,13 @@ the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
      - 13.8% of the top's, 16.1% of the partition's (met)
    * - Static IR drop, partition and top
      - 0.7% and 2.3% per rail
-     - 0.475% in the partition; 3.20% on VDD and 3.19% on VSS at the top (missed;
-       2.04% and 1.94% on the grid of run 53, which was taken back for the clock
-       tree's balance)
+     - 0.313% in the partition; 2.11% on VDD and 2.10% on VSS at the top (met),
+       each SRAM at its Liberty power at the workload raised to the specification's
+       full-activity figure
    * - Power, typical corner
      - none
-     - 1,148.4 mW, the eight partitions at 139.7 mW each included
+     - 767.6 mW, the eight partitions at 92.1 mW each included (85.8 mW of it
+       SRAM power), the top's own cells 30.6 mW
    * - Die outline
      - near 1.8:1, fixed at RTL freeze
      - 632.016 x 351.000 um (1.80:1)
@@ -456,7 +457,7 @@ its own: the partition from its supply pins and the top from the bumps to the
 partition pins. The 3% per rail of the specification is split 0.7% to the
 partition and 2.3% to the top (specification, section IR drop).
 
-.. list-table:: Reference arrivals in the delivered constraints (``func``, make signoff, d991f17, run 60)
+.. list-table:: Reference arrivals in the delivered constraints (``func``, make signoff, a581df2, run 69)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -478,4 +479,4 @@ files as well.
 
 The flat skew at the slow corner is the top's latest register (563.4 ps) against
 the partitions' SRAM clock pins (456.2 ps); the top's own registers span 61.5 ps,
-and each partition 83.4 ps, SRAM pins included (run 60).
+and each partition 83.4 ps, SRAM pins included (run 69, as run 60).

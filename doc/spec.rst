@@ -1062,7 +1062,7 @@ whole block's 1.1 A per rail from the 120 bumps of each rail.
 With that current the drop of release 1.1's layout is 0.313% in the partition, and 2.11% on VDD
 (14.8 mV, at ``u_bank7``) and 2.10% on VSS (14.7 mV, at ``u_bank5``) at the top, against 2.3%: 0.19
 points of margin, and 2.42% at most for a cell inside a partition against the 3% (run 63 of the
-top-level sign-off record). With one layer's and its cuts' resistance taken to a thousandth in turn,
+top-level sign-off record; the make signoff of release 1.2, run 69, read the same on the same layouts). With one layer's and its cuts' resistance taken to a thousandth in turn,
 the top's VDD drop fell to 1.75% without M9, 1.60% without M8, 1.41% without M7 and 0.81% without M6
 and the partition pins, so the partitions' straps and the M7 mesh that joins them carry most of it.
 

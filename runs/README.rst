@@ -68,6 +68,8 @@ top, run 65, target 0.85   0b7e86e   global route n/a        n/a        n/a     
 top, run 66, partial       0b7e86e   global route -106.1     n/a        +6.1           6,692 tracks     n/a       n/a                     dory_ecmp_route
 top, run 67, lane bands    0b7e86e   global route -24.1      n/a        +8.5           5,060 tracks     n/a       n/a                     dory_ecmp_route
 top, make signoff, run 68  27114d6   sign-off     +20.6      0          +11.5          82 tracks        0 DRC     14,496 um2              dory_ecmp_signoff
+top, make signoff, 1.2     a581df2   sign-off     +14.4      0          +4.1           2,581 tracks     0 DRC     14,478 um2              dory_ecmp_signoff
+partition, make signoff 10 a581df2   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -115,4 +117,5 @@ the make signoff of d991f17, on which release 1.1 rests; its top repeats run 59.
 Runs 63 to 67 were made on scratch copies of run 60's build: run 63 on its layouts unchanged with the
 partition limits of e61329f, run 64 on its placement and tree with the flow of 0b7e86e from global
 route on, runs 65 to 67 placed anew with that flow and one change each, and stopped after global route
-(their overflow is that of the route at the end of the stage).
+(their overflow is that of the route at the end of the stage). Run 69 is the make signoff of a581df2, on which release 1.2 rests;
+its layouts repeat run 60's.

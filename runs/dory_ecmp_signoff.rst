@@ -448,3 +448,40 @@ from 107.2 to 94.4 ps, but the leaf of the eight result-valid registers (``skid_
 in run 60, by the project's flat arrivals), and those registers left the port-skew window by 1.0 ps.
 The project's own checks all passed in that run. The whole route was taken back (a581df2), and the
 record it wrote was not kept.
+
+Run 69: make signoff on a581df2, release 1.2
+--------------------------------------------
+
+``make signoff SIGNOFF_RECORD=1`` on a clean checkout of a581df2 took 57 minutes. Both levels' flows
+repeated run 60: the top's final DEF is byte for byte run 60's (global route 2,581 tracks at the first
+route and 2,230 after the repairs, now without allowing congestion; routed repair +30.5 ps and
++16.0 ps), and every project check gave run 60's figures to the last digit. The partition passed its
+whole sign-off (27 checks; setup +11.0 ps, hold +14.8 ps, 92.12 mW of which 85.81 mW SRAM power, drop
+0.313%) and wrote its figures to ``runs/signoff.csv``. The top:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 2.1089 % (at most 2.3), 14.8 mV at u_bank7 (515.424, 76.944)
+           drop/VSS: 2.1046 % (at most 2.3), 14.7 mV at u_bank5 (249.515, 78.72)
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  levels       1 of 1 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dory_ecmp (not signed off): 28 passed; open: mutants; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+Setup +14.4 ps, hold +4.1 ps, power 767.58 mW (partitions 736.96 mW, the top's own cells 30.62 mW),
+cell area 14,478 um2, wire length 1.278 m, 82,989 timed endpoints, 14 exceptions. The project's own
+checks all passed with run 60's figures: flat setup +13.2 ps, flat hold +23.6 ps slow and +15.2 ps
+fast; insertion 563.4 and 345.0 ps; flat skew 107.2 and 72.2 ps; hold cells 4.23% of the top, 3.82%
+flat, 3.61% of the partition; no partition budget miss in the eight placements; scan shift 40 of 40;
+the four-state run. The only open item of the command is the mutants' ``tool:`` row; the global
+route's overflow is the project's open row (``signoff/pending``).

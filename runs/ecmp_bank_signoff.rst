@@ -142,3 +142,13 @@ built the partition again from its RTL and passed its whole sign-off with the sa
 PASS, 28 checks, setup +11.0 ps, hold +14.8 ps, 139.7 mW, drop 0.475%. Since b617310 its shift mode
 reads port budgets of 3.0 ns (integration notes, section Port budgets), which its timing meets; its
 functional constraints and so its layout did not change.
+
+make signoff on a581df2, release 1.2 (run 69)
+---------------------------------------------
+
+The partition's limits now add to each SRAM only what brings it to the specification's full-activity
+figure (nothing to the ``fakeregfile_128x64``, 2.1 mW to the ``fakeram_256x128``). Its layout is
+unchanged, and ``make signoff SIGNOFF_RECORD=1`` on a clean checkout of a581df2 gave SIGNOFF PASS with
+27 checks (the record written anew, so not compared): setup +11.0 ps, hold +14.8 ps, power 92.12 mW
+(85.81 mW of SRAM, against 139.78 mW before), drop 0.313% (2.19 mV) against 0.7%, cell area
+3,391.9 um2 and wire 287,690 um; ``runs/signoff.csv`` holds these figures.

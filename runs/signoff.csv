@@ -1,16 +1,32 @@
 name,figure,value
+dory_ecmp,bench_lookups_per_cycle,3.974
+dory_ecmp,bench_rewrite_latency_cycles,4
+dory_ecmp,bench_uncontended_latency_cycles,15
+dory_ecmp,cell_area_um2,14477.8
+dory_ecmp,core_area_um2,215467
+dory_ecmp,die_area_um2,221838
+dory_ecmp,excepted_endpoints,1240
+dory_ecmp,exceptions,14
+dory_ecmp,hold_slack_ns,0.004128
+dory_ecmp,max_delays_ns,0.709
+dory_ecmp,period_ns,0.709
+dory_ecmp,power_mw,767.582
+dory_ecmp,setup_slack_ns,0.014444
+dory_ecmp,synth_cells,59141
+dory_ecmp,timed_endpoints,82989
+dory_ecmp,wire_length_um,1.27774e+06
 ecmp_bank,bench_lookups_per_cycle,3.974
 ecmp_bank,bench_rewrite_latency_cycles,4
 ecmp_bank,bench_uncontended_latency_cycles,15
-ecmp_bank,cell_area_um2,3360.75
+ecmp_bank,cell_area_um2,3391.88
 ecmp_bank,core_area_um2,15234.6
 ecmp_bank,die_area_um2,16982.8
 ecmp_bank,excepted_endpoints,0
 ecmp_bank,exceptions,1
-ecmp_bank,hold_slack_ns,0.010666
+ecmp_bank,hold_slack_ns,0.014781
 ecmp_bank,period_ns,0.709
-ecmp_bank,power_mw,139.78
-ecmp_bank,setup_slack_ns,0.002625
+ecmp_bank,power_mw,92.1201
+ecmp_bank,setup_slack_ns,0.011044
 ecmp_bank,synth_cells,19242
 ecmp_bank,timed_endpoints,11543
-ecmp_bank,wire_length_um,283866
+ecmp_bank,wire_length_um,287690
