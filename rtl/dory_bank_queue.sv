@@ -92,8 +92,25 @@ module dory_bank_queue
 
   assign beat_count = head_count[3*BANK +: 3];
   assign occupied = count != 4'd0 || arrived != 3'd0;
-  assign pop = occupied && !launch_free;
-  assign read_taken = !occupied && !launch_free && read_request;
+
+  // A read takes an issue edge at which the queue is empty, or the next one once it has waited
+  // READ_WAIT_EDGES issue edges, so that lookup traffic to this bank can't hold it off for good.
+  localparam int READ_WAIT_EDGES = 16;
+
+  logic [4:0] read_wait;
+  logic       read_due;
+
+  assign read_due = read_wait == 5'(READ_WAIT_EDGES);
+  assign read_taken = read_request && !launch_free && (!occupied || read_due);
+  assign pop = occupied && !launch_free && !read_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !read_request || read_taken) begin
+      read_wait <= '0;
+    end else if (!launch_free && !read_due) begin
+      read_wait <= read_wait + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,9 +157,8 @@ module dory_bank_queue
     .gated_clk(issue_clk)
   );
 
-  // The register loads only at a pop or a read, and the occupancy alone tells them apart.
   always_ff @(posedge issue_clk) begin
-    {issue_sig, issue_group, issue_set, issue_bucket, issue_gap} <= occupied ? entry[head] : read_op;
+    {issue_sig, issue_group, issue_set, issue_bucket, issue_gap} <= read_taken ? read_op : entry[head];
   end
 
 endmodule

@@ -92,9 +92,12 @@ module dory_bridge
             send_state <= SEND_RAISE;
           end
         end
+        // An acknowledge still high from before a fabric reset must fall before the next request.
         SEND_RAISE: begin
-          request <= 1'b1;
-          send_state <= SEND_WAIT;
+          if (!ack_fabric) begin
+            request <= 1'b1;
+            send_state <= SEND_WAIT;
+          end
         end
         SEND_WAIT: begin
           if (ack_fabric) begin
@@ -138,6 +141,7 @@ module dory_bridge
   take_state_t take_state;
   logic        request_core;
   logic        seen_low;
+  logic        cut;
 
   sync_2ff u_request_sync (
     .clk(clk),
@@ -154,15 +158,24 @@ module dory_bridge
     end
   end
 
+  // A command taken before a fabric reset still completes, but its requester is gone, so it is
+  // never acknowledged: the next request must not take that acknowledge as its own.
+  logic cut_now;
+
+  assign cut_now = cut || !core_fabric_rst_n;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       take_state <= TAKE_IDLE;
       command <= 1'b0;
       ack <= 1'b0;
+      cut <= 1'b0;
     end else begin
       command <= 1'b0;
+      cut <= cut_now;
       case (take_state)
         TAKE_IDLE: begin
+          cut <= !core_fabric_rst_n;
           if (request_core && seen_low) begin
             command <= 1'b1;
             take_state <= TAKE_BUSY;
@@ -170,15 +183,15 @@ module dory_bridge
         end
         TAKE_BUSY: begin
           if (complete) begin
-            take_state <= TAKE_ACK;
+            take_state <= cut_now ? TAKE_IDLE : TAKE_ACK;
           end
         end
         TAKE_ACK: begin
-          ack <= 1'b1;
-          take_state <= TAKE_HOLD;
+          ack <= !cut_now;
+          take_state <= cut_now ? TAKE_IDLE : TAKE_HOLD;
         end
         default: begin
-          if (!request_core) begin
+          if (!request_core || cut_now) begin
             ack <= 1'b0;
             take_state <= TAKE_IDLE;
           end
