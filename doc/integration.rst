@@ -14,8 +14,9 @@ Clocks
 
 The block has two clocks, ``clk`` (``core_clk``, 1.41 GHz) and ``hclk``
 (``fabric_clk``, 500 MHz), asynchronous to each other. Both must run whenever
-either reset is asserted, because the registers use synchronous resets. In the
-shift mode both run at 200 MHz.
+either reset is asserted, because the registers use synchronous resets. Either
+clock may stop while neither reset is asserted. The other domain goes on, and a
+core access waits until both clocks run. In the shift mode both run at 200 MHz.
 
 The block builds its own clock distribution. Within it, insertion delay is at
 most 645 ps from ``clk`` to any flop or SRAM clock pin, and skew is at most

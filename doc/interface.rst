@@ -240,8 +240,9 @@ Results
 Result beat n carries the results of request beat n, lane for lane, with
 ``res_valid`` equal to the beat's lane mask. Results come in request order. A
 result beat transfers at a ``clk`` edge at which ``res_valid`` is not 0 and
-``res_ready`` is 1. Until then every ``res_`` output holds its value. The fields
-of a lane outside the mask are not defined. ``res_ready`` may change in any cycle,
+``res_ready`` is 1. Until then ``res_valid`` and the fields of every lane in the
+mask hold their values. The fields of a lane outside the mask are not defined and
+may change in any cycle. ``res_ready`` may change in any cycle,
 and a low ``res_ready`` holds back requests through ``req_ready`` without losing
 or repeating a result.
 
@@ -463,8 +464,10 @@ writable one. Only core accesses cross the bridge.
        wait through a pass.
    * - ``BUCKET_READ``
      - an issue edge at which bank 0's queue is empty and that is not
-       launch-free, then the round trip of the read through bank 0. AHB reads go
-       ahead of the rebalancer's.
+       launch-free, or under lookup load on bank 0 the 17th edge that is not
+       launch-free, within 23 core cycles of the read reaching the queue. Then
+       the round trip of the read through bank 0. AHB reads go ahead of the
+       rebalancer's.
 
 ``STATUS.core_ready`` is the top's initialization status synchronized into
 ``hclk``, and reads 1 two to three ``hclk`` cycles after ``req_ready`` first
@@ -481,8 +484,8 @@ synchronizer, performs the operation, and raises its acknowledge with the read
 data held stable. The fabric side sees the acknowledge through a two-flop
 synchronizer, ends the AHB transfer and drops its request, and the core side
 then drops its acknowledge. The fabric side starts no new request until it has
-seen the acknowledge low. The core side takes a request only after it has seen
-the request low since its own reset ended.
+seen the acknowledge low, after its own reset too. The core side takes a request
+only after it has seen the request low since either reset ended.
 
 Registers
 =========
@@ -730,9 +733,10 @@ register (specification, section Table-write arbiter).
    * - AHB accesses while the core is in reset or initializing
      - Fabric-domain registers and unmapped offsets answer normally. Every
        core access ends with ERROR. One that starts while core_ready reads 0 has
-       no effect. One that was waiting when the reset came also ends with
-       ERROR, and may or may not have taken effect in the core, but a bucket word
-       write lands whole or not at all.
+       no effect. One that is still waiting when core_ready falls also ends
+       with ERROR, and may or may not have taken effect in the core, but a
+       bucket word write lands whole or not at all. One answered just before
+       that ends with OKAY, and core_reset_seen is set.
    * - AHB accesses while the fabric is in reset
      - None is taken.
    * - Lookups in flight at a core reset

@@ -251,11 +251,13 @@ request beat transfers to the edge that loads its result into the result port
 register. A testbench that samples at clock edges sees the result beat one edge
 after that. The pipeline gives 14 cycles. A lookup that meets no bank contention
 waits at most one edge, at a launch-free edge, so its latency is 14 or 15 cycles
-against a limit of 16 (derived under Latency budget).
+against a limit of 16 (derived under Latency budget). In a back-to-back stream,
+one launch-free edge delays every later beat by one edge until the stream
+pauses, so such lookups take 15 cycles.
 
 A lookup meets no bank contention when it waits behind no earlier operation in
-the ingress buffer or its bank queue, and ``res_ready`` stays high until its
-result has transferred. This holds, for example, for traffic in which no beat
+the ingress buffer or its bank queue, nor behind a read of bank 0, and
+``res_ready`` stays high until its result has transferred. This holds, for example, for traffic in which no beat
 sends two lanes to one bank and no bank is sent lookups by two consecutive beats.
 Table writes, passes, scrubs and reserved edges may be in progress.
 
@@ -478,9 +480,14 @@ reads are launched after the issue edge of any write granted before them, so
 they see that write.
 
 For each group, the rebalancer reads the group's eight words from bank 0 through
-bank 0's queue, at issue edges at which that queue is empty and that are not
-launch-free. ``BUCKET_READ`` requests from AHB are served ahead of the
-rebalancer's reads. The rebalancer keeps up to eight reads in flight and an AHB
+bank 0's queue. ``BUCKET_READ`` requests from AHB are served ahead of the
+rebalancer's reads. A read takes an issue edge that is not launch-free and at
+which the queue is empty. Once it has waited through 16 such edges with the
+queue occupied, it takes the next one ahead of the queue's head, and the
+lookups behind it wait one edge. Under any lookup load a read is therefore
+launched within 23 issue edges of the edge at which it reaches the queue, since
+at most one in four is launch-free, and a pass's reads take at most 184 core
+cycles a group (23,552 for the 128 groups) beside its compares and writes. The rebalancer keeps up to eight reads in flight and an AHB
 read can come beside them, so the queue that records the owner of each read in
 flight holds 16. As the words return, the rebalancer compares their buckets with
 the down list, two buckets a cycle. It then computes the new words one at a time
@@ -643,8 +650,10 @@ Core reset alone
   ``STATUS.core_reset_seen`` is set (it is set in every fabric cycle in which the
   synchronized core reset is asserted, so a write of 1 during the reset does not
   clear it). Fabric-domain registers keep working.
-* A core access (one that crosses the bridge) that is waiting, or that starts
-  while ``STATUS.core_ready`` reads 0, ends with the two-cycle ERROR response.
+* A core access (one that crosses the bridge) that is still waiting when
+  ``STATUS.core_ready`` falls, or that starts while it reads 0, ends with the
+  two-cycle ERROR response. One answered just before that ends with OKAY, and
+  ``STATUS.core_reset_seen`` is set.
   The core side takes a request only after it has seen the request low since its
   own reset ended, so a transfer is completed whole or dropped whole. A waiting
   access can end with ERROR after the core has already performed it, and
@@ -663,7 +672,11 @@ Fabric reset alone
 * The core side of the bridge takes no new request until it has seen the request
   low, through its synchronizer of ``hresetn``. A core operation that the core
   side took before the reset takes effect, and one that it had not taken is
-  dropped.
+  dropped. A taken operation is completed without an acknowledge, and the
+  fabric side raises its next request only once the acknowledge is low, so the
+  first access after the reset waits for that operation to complete and then
+  ends with its own response. A ``BUCKET_READ`` cut by the reset leaves
+  ``BUCKET_DATA0`` to ``BUCKET_DATA3`` at 0.
 * Lookups, events, passes and every core-domain register go on undisturbed.
 
 Both resets
@@ -707,9 +720,10 @@ every edge below moves with R. The design works either way.
      - the bank time first increments
 
 ``STATUS.core_ready`` reads 1 two to three ``hclk`` cycles after ``req_ready``
-rises. The fabric domain leaves ``hresetn`` through its own two-flop
-synchronizer on ``hclk``, and an AHB transfer whose address phase is in the
-first cycle after the release is served.
+rises. With F the first ``hclk`` edge at which ``hresetn`` is sampled high, the
+synchronizer releases the fabric domain at F+1. A transfer whose address phase
+is at F+1 or earlier is not taken and gets a zero-wait OKAY, and one at F+2 or
+later is served.
 
 Minimum reset lengths
 ---------------------
@@ -1089,8 +1103,10 @@ way it runs at most two thirds loaded. The 8-deep queues absorb the beats that
 send several lanes to one bank, so the head beat of the ingress buffer rarely
 waits for queue room. Result credit (16 per bank) and the reorder record (32
 beats) cover the 11 edges from queue write to result FIFO read, so neither limits
-the rate. Bank 0's reads use only issue edges at which its queue is empty and
-take nothing from lookups.
+the rate. Bank 0's reads take issue edges at which its queue is empty. Only a
+read that has waited through 16 edges with the queue occupied takes an edge from
+lookups, so reads take at most one edge in 17 from bank 0's lookups, and only
+under a load that keeps bank 0's queue from emptying.
 
 Port delays
 -----------
