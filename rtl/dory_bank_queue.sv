@@ -95,6 +95,8 @@ module dory_bank_queue
 
   // A read takes an issue edge at which the queue is empty, or the next one once it has waited
   // READ_WAIT_EDGES issue edges, so that lookup traffic to this bank can't hold it off for good.
+  // The pop and the issue register's select see only the registered count and never the request,
+  // which comes from the far end of the strip.
   localparam int READ_WAIT_EDGES = 16;
 
   logic [4:0] read_wait;
@@ -102,7 +104,7 @@ module dory_bank_queue
 
   assign read_due = read_wait == 5'(READ_WAIT_EDGES);
   assign read_taken = read_request && !launch_free && (!occupied || read_due);
-  assign pop = occupied && !launch_free && !read_taken;
+  assign pop = occupied && !launch_free && !read_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !read_request || read_taken) begin
@@ -158,7 +160,7 @@ module dory_bank_queue
   );
 
   always_ff @(posedge issue_clk) begin
-    {issue_sig, issue_group, issue_set, issue_bucket, issue_gap} <= read_taken ? read_op : entry[head];
+    {issue_sig, issue_group, issue_set, issue_bucket, issue_gap} <= occupied && !read_due ? entry[head] : read_op;
   end
 
 endmodule
