@@ -78,11 +78,11 @@
       "+test=workload +seed=1",
       "+test=contention,one_bank +seed=2",
       "+test=latency +seed=3",
-      "+test=same_set +seed=4",
+      "+test=same_set,bank0_load +seed=4",
       "+test=down_moves +seed=5",
       "+test=rebalance +seed=6",
       "+test=resets_core +seed=7",
-      "+test=resets_fabric +seed=8",
+      "+test=resets_fabric,fabric_reset_cut +seed=8",
       "+test=resets_both +seed=9",
       "+test=ahb_regs +seed=10",
       "+test=down_copies +seed=11",

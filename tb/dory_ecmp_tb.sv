@@ -2567,6 +2567,410 @@ module dory_ecmp_tb;
     end
   endtask
 
+  // both resets again, so that a test run after others starts from a known core state; the banks
+  // clear their flowlet tables, so the set counts start afresh
+  task automatic restart();
+    drain();
+    fork
+      core_reset();
+      fabric_reset();
+    join
+    wait_core_ready();
+    write_reg(STATUS, 32'h2);
+    wait_pass_done();
+    settle_words(1);
+    foreach (set_load[b, s])
+      set_load[b][s] = 0;
+  endtask
+
+  // bank-0 load: a full beat in every cycle, lanes 0 and 1 to bank 0 and lanes 2 and 3 to the others
+  localparam int BUS_HOLD_LIMIT = 2000;
+
+  flow_t flood_bank0[$];
+  flow_t flood_other[$];
+  bit flooding = 0;
+
+  function automatic void flood_pools(int groups, int first_set);
+    flood_bank0.delete();
+    flood_other.delete();
+    for (int i = 0; i < 32; i++) begin
+      flood_bank0.push_back(flow_at(0, first_set + i / 4, 7'(i % groups)));
+      flood_other.push_back(flow_at(1 + i % 7, first_set + i / 7, 7'(i % groups)));
+    end
+  endfunction
+
+  task automatic flood();
+    while (flooding) begin
+      while (offers.size() < 4) begin
+        beat_t b;
+        b.mask = 4'hF;
+        for (int i = 0; i < 2; i++) begin
+          b.lane[i] = flood_bank0[below(flood_bank0.size())];
+          b.lane[2 + i] = flood_other[below(flood_other.size())];
+        end
+        offers.push_back(b);
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // a BUCKET_READ driven straight onto the bus, with its wait states counted. One still waiting at
+  // the bound is reported and the traffic is stopped, which lets bank 0's queue empty and frees the bus.
+  task automatic timed_bucket_read(logic [9:0] address, output int waits, output logic [127:0] value);
+    wait (ahb_requests.size() == 0 && ahb_served == ahb_issued);
+    chain_active = 1;
+    @(negedge hclk);
+    while (hready !== 1'b1)
+      @(negedge hclk);
+    hsel = 1;
+    haddr = BUCKET_READ;
+    htrans = 2'b10;
+    hwrite = 1;
+    @(negedge hclk);
+    hsel = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hwdata = {22'd0, address};
+    waits = 0;
+    while (hreadyout !== 1'b1) begin
+      if (waits == BUS_HOLD_LIMIT) begin
+        fail($sformatf("BUCKET_READ of word %03h under bank-0 load still held the bus after %0d fabric cycles",
+                       address, waits));
+        flooding = 0;
+      end
+      if (waits == 2 * BUS_HOLD_LIMIT) begin
+        fail($sformatf("BUCKET_READ of word %03h never answered, even with the traffic stopped", address));
+        finish();
+      end
+      @(negedge hclk);
+      waits++;
+    end
+    if (hresp !== 1'b0)
+      fail($sformatf("BUCKET_READ of word %03h ended with ERROR", address));
+    chain_active = 0;
+
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] part;
+      read_reg(BUCKET_DATA0 + 12'(4 * i), part);
+      value[32*i +: 32] = part;
+    end
+    staged = value;
+    staged_known = 1;
+  endtask
+
+  // bank 0 takes two lookups a beat and launches one an edge, so its queue never empties; a
+  // BUCKET_READ and the rebalancer's reads must still get through it
+  task automatic test_bank0_load();
+    localparam logic [15:0] GONE = 16'h0DEA;
+    localparam logic [9:0] DEAD_WORD = {7'd2, 3'd5};
+    localparam int LOAD_CYCLES = 500;
+    localparam int EVENT_LEAD = 100;
+    localparam int LAUNCH_BOUND = 23;
+    localparam int PASS_LIMIT = 28000;
+    logic [9:0] address;
+    logic [127:0] value;
+    logic [31:0] status;
+    int idle_waits;
+    int load_waits;
+    int allowed;
+    longint event_cycle;
+    longint pass_cycles;
+    bit seen_active;
+    flow_t fresh[$];
+
+    restart();
+    for (int g = 0; g < 4; g++)
+      load_group(7'(g), 16'h0D00 + 16'(16 * g), 5 + g);
+    write_word(DEAD_WORD, uniform_word(GONE));
+
+    // read with no traffic
+    core_cycles(20);
+    address = {7'd1, 3'd3};
+    timed_bucket_read(address, idle_waits, value);
+    if (value !== model.word_now(address))
+      fail($sformatf("BUCKET_READ of word %03h on an idle design read %032h, expected %032h", address, value,
+                     model.word_now(address)));
+
+    // read under load
+    flood_pools(4, 0);
+    flooding = 1;
+    fork
+      flood();
+      begin
+        core_cycles(LOAD_CYCLES);
+        address = {7'd3, 3'd6};
+        timed_bucket_read(address, load_waits, value);
+        flooding = 0;
+      end
+    join
+    drain();
+    if (value !== model.word_now(address))
+      fail($sformatf("BUCKET_READ of word %03h under bank-0 load read %032h, expected %032h", address, value,
+                     model.word_now(address)));
+    allowed = idle_waits + int'($ceil(real'(LAUNCH_BOUND) * period_ns / hclk_period_ns)) + 1;
+    $display("bank0_load: BUCKET_READ wait states idle %0d loaded %0d, limit %0d", idle_waits, load_waits, allowed);
+    if (load_waits > allowed)
+      fail($sformatf("BUCKET_READ under bank-0 load took %0d wait states, against %0d idle and a limit of %0d",
+                     load_waits, idle_waits, allowed));
+
+    // pass under load, with the lookups on groups 0 and 1
+    flood_pools(2, 16);
+    flooding = 1;
+    fork
+      flood();
+      begin
+        core_cycles(EVENT_LEAD);
+        down_event(GONE);
+        event_cycle = cycle - 1;
+        core_cycles(40);
+        seen_active = 0;
+        do begin
+          read_reg(CORE_STATUS, status);
+          seen_active |= status[3];
+        end while (status[3] !== 1'b0 && cycle - event_cycle <= PASS_LIMIT);
+        pass_cycles = cycle - event_cycle;
+        flooding = 0;
+      end
+    join
+    drain();
+    if (!seen_active)
+      fail($sformatf("bench: no pass seen after the event for %04h", GONE));
+    else if (status[3] !== 1'b0)
+      fail($sformatf("pass under bank-0 load still active %0d core cycles after the event for %04h", pass_cycles,
+                     GONE));
+    else
+      $display("bank0_load: pass under bank-0 load ended %0d core cycles after the event, limit %0d", pass_cycles,
+               PASS_LIMIT);
+    wait_pass_done();
+
+    // the dead word rewritten, and new flows through it on live next hops
+    read_word(DEAD_WORD, value);
+    if (value !== model.word_now(DEAD_WORD))
+      fail($sformatf("bucket word %03h read %032h after the pass, expected %032h", DEAD_WORD, value,
+                     model.word_now(DEAD_WORD)));
+    for (int j = 0; j < 8; j++)
+      if (value[16*j +: 16] == GONE)
+        fail($sformatf("bucket %0d of word %03h still holds %04h after the pass", j, DEAD_WORD, GONE));
+    for (int j = 0; j < 8; j++)
+      fresh.push_back(flow_in(j, 120, {DEAD_WORD[2:0], 3'(j)}, DEAD_WORD[9:3]));
+    touch_all(fresh);
+    drain();
+    foreach (fresh[i]) begin
+      hash_t h;
+      int way;
+      h = hash(fresh[i].key);
+      way = model.way_of(fresh[i].key, fresh[i].group);
+      if (way < 0)
+        fail($sformatf("new flow to word %03h bucket %0d got no result the model took", DEAD_WORD, h.bucket[2:0]));
+      else if (model.flows[h.bank][h.set][way].next_hop == GONE)
+        fail($sformatf("new flow to word %03h bucket %0d pinned to %04h after the pass", DEAD_WORD, h.bucket[2:0],
+                       GONE));
+    end
+  endtask
+
+  // a BUCKET_WRITE, its address phase at edge A, waits for its grant behind the copy writes of a burst
+  // of events, and a fabric reset of minimum length cuts its data phase. The next access has its address
+  // phase at F+2, F being the first edge that samples hresetn high: the first edge the bridge serves.
+  // The reset moves just after rising edges rather than on the falling ones, so that F is exact.
+  localparam int CUT_EVENTS = 28;
+
+  task automatic cut_write(input logic [9:0] address, input logic [127:0] value, input logic [15:0] first_hop,
+                           input ahb_request_t next, output ahb_response_t response, output int waits,
+                           output longint issued, output longint next_issued);
+    bit answered;
+    stage_word(value);
+    wait (ahb_requests.size() == 0 && ahb_served == ahb_issued);
+    chain_active = 1;
+    answered = 0;
+    fork
+      begin
+        for (int i = 0; i < CUT_EVENTS; i++) begin
+          @(negedge clk);
+          down_valid = 1;
+          down_next_hop = first_hop + 16'(i);
+          model.event_down(down_next_hop, cycle);
+        end
+        @(negedge clk);
+        down_valid = 0;
+      end
+      begin
+        // the first event's cycle and four more
+        core_cycles(5);
+        @(negedge hclk);
+        if (hready !== 1'b1)
+          fail("bench: bus not ready for the BUCKET_WRITE to be cut");
+        hsel = 1;
+        haddr = BUCKET_WRITE;
+        htrans = 2'b10;
+        hwrite = 1;
+        @(posedge hclk);
+        issued = cycle;
+        @(negedge hclk);
+        hsel = 0;
+        htrans = 2'b00;
+        hwrite = 0;
+        hwdata = {22'd0, address};
+        repeat (11) begin
+          answered |= hreadyout !== 1'b0;
+          @(negedge hclk);
+        end
+        answered |= hreadyout !== 1'b0;
+        if (answered)
+          fail($sformatf("bench: BUCKET_WRITE of word %03h answered before the fabric reset", address));
+
+        // reset from just after edge A+12 to just after A+14
+        @(posedge hclk);
+        #0.05;
+        hresetn = 0;
+        fabric_fall = hcycle;
+        repeat (2) @(posedge hclk);
+        #0.05;
+        hresetn = 1;
+        fabric_release = hcycle + 1;
+        staged = '0;
+        staged_known = 1;
+
+        repeat (2) @(posedge hclk);
+        @(negedge hclk);
+        if (hready !== 1'b1)
+          fail("bench: bus not ready at F+2");
+        hsel = 1;
+        haddr = next.address;
+        htrans = 2'b10;
+        hwrite = next.write;
+        @(posedge hclk);
+        next_issued = cycle;
+        @(negedge hclk);
+        hsel = 0;
+        htrans = 2'b00;
+        hwrite = 0;
+        hwdata = next.data;
+        waits = 0;
+        while (hreadyout !== 1'b1) begin
+          @(negedge hclk);
+          waits++;
+          if (waits > BUS_HOLD_LIMIT) begin
+            fail($sformatf("access to %03h at F+2 after a fabric reset never answered", next.address));
+            finish();
+          end
+        end
+        response.data = hrdata;
+        response.error = hresp;
+        response.aborted = 0;
+      end
+    join
+    chain_active = 0;
+  endtask
+
+  // every entry read back against the model, also telling whether the next hop is listed at all
+  task automatic find_down(logic [15:0] hop, output bit found, output bit matched);
+    found = 0;
+    matched = 1;
+    for (int i = 0; i < DOWN_ENTRIES; i++) begin
+      logic [31:0] data;
+      logic [31:0] expected;
+      read_reg(DOWN_ENTRY0 + 12'(4 * i), data);
+      expected = model.read_entry(i);
+      if (data[17:0] !== expected[17:0])
+        matched = 0;
+      if (data[16] && data[15:0] == hop)
+        found = 1;
+    end
+  endtask
+
+  // a core access at F+2 after a fabric reset that cut a BUCKET_WRITE the core side had taken: the
+  // BUCKET_WRITE lands, and the access is performed before it is answered. Each round starts with
+  // both resets, which empty the list far sooner than removals and the passes they start.
+  task automatic test_fabric_reset_cut();
+    localparam logic [9:0] CUT = {7'd30, 3'd2};
+    localparam logic [9:0] OTHER = {7'd31, 3'd5};
+    for (int round = 0; round < 3; round++) begin
+      logic [127:0] value;
+      logic [127:0] word;
+      logic [15:0] first;
+      logic [15:0] added;
+      logic [31:0] data;
+      ahb_request_t next;
+      ahb_response_t response;
+      string name;
+      int waits;
+      longint issued;
+      longint next_issued;
+      bit found;
+      bit matched;
+
+      restart();
+      if (round == 0) begin
+        load_group(7'd30, 16'h6A01, 6);
+        load_group(7'd31, 16'h6B01, 7);
+      end
+      for (int j = 0; j < 8; j++)
+        value[16*j +: 16] = 16'h6D00 + 16'(16 * round + j);
+      first = 16'h6C00 + 16'(32 * round);
+      added = first + 16'(CUT_EVENTS);
+      case (round)
+        0: begin
+          next = request_of(1, GAP0 + 12'(4 * 31), 32'h0000_4100);
+          name = "GAP[31] write";
+        end
+        1: begin
+          next = request_of(1, DOWN_ADD, {16'd0, added});
+          name = "DOWN_ADD";
+        end
+        default: begin
+          next = request_of(1, BUCKET_WRITE, {22'd0, OTHER});
+          name = "BUCKET_WRITE";
+        end
+      endcase
+      cut_write(CUT, value, first, next, response, waits, issued, next_issued);
+      if (response.error) begin
+        $display("fabric_reset_cut: %s at F+2 ended ERROR after %0d wait states", name, waits);
+        fail($sformatf("%s at F+2 after a cut BUCKET_WRITE ended with ERROR", name));
+      end
+      else
+        $display("fabric_reset_cut: %s at F+2 ended OKAY after %0d wait states", name, waits);
+
+      // the access at F+2
+      case (round)
+        0: begin
+          read_reg(GAP0 + 12'(4 * 31), data);
+          if (data !== 32'h0000_4100)
+            fail($sformatf("GAP[31] written at F+2 after a cut BUCKET_WRITE read %08h, expected 00004100", data));
+          model.gap[31] = data[15:0];
+        end
+        1: begin
+          model.event_down(added, cycle);
+          find_down(added, found, matched);
+          if (!found)
+            fail($sformatf("DOWN_ADD of %04h at F+2 after a cut BUCKET_WRITE ended OKAY, but it is not listed", added));
+          else if (!matched)
+            fail("down list after a DOWN_ADD at F+2 differs from the model");
+          if (!found || !matched)
+            resync_down_list();
+        end
+        default: begin
+          // the fabric reset cleared BUCKET_DATA0 to BUCKET_DATA3, so the word staged is zero
+          model.load_word(OTHER, '0, next_issued, cycle);
+          read_word(OTHER, word);
+          if (word !== '0)
+            fail($sformatf("word %03h written at F+2 after a cut BUCKET_WRITE read %032h, expected zero", OTHER, word));
+          model.words[OTHER].adopt(word, cycle);
+        end
+      endcase
+
+      // the cut BUCKET_WRITE, taken before the reset
+      model.load_word(CUT, value, issued, cycle);
+      read_word(CUT, word);
+      if (word !== value)
+        fail($sformatf("word %03h written by a BUCKET_WRITE cut by a fabric reset read %032h, expected %032h", CUT,
+                       word, value));
+      model.words[CUT].adopt(word, cycle);
+      check_core_status();
+    end
+
+    // the last round's list and pass cleared, for a test run after this one
+    restart();
+  endtask
 
   task automatic run_test(string name);
     case (name)
@@ -2599,6 +3003,8 @@ module dory_ecmp_tb;
       "down_copies": test_down_copies();
       "victims": test_victims();
       "ring_order": test_ring_order();
+      "bank0_load": test_bank0_load();
+      "fabric_reset_cut": test_fabric_reset_cut();
       default: fail({"unknown test ", name});
     endcase
   endtask
