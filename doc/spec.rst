@@ -484,7 +484,8 @@ bank 0's queue. ``BUCKET_READ`` requests from AHB are served ahead of the
 rebalancer's reads. A read takes an issue edge that is not launch-free and at
 which the queue is empty. Once it has waited through 16 such edges with the
 queue occupied, it takes the next one ahead of the queue's head, and the
-lookups behind it wait one edge. Under any lookup load a read is therefore
+lookups behind it wait one edge. If the pass withdraws that read at that edge,
+as it does when its group is restarted, the edge launches nothing to bank 0. Under any lookup load a read is therefore
 launched within 23 issue edges of the edge at which it reaches the queue, since
 at most one in four is launch-free, and a pass's reads take at most 184 core
 cycles a group (23,552 for the 128 groups) beside its compares and writes. The rebalancer keeps up to eight reads in flight and an AHB
