@@ -99,19 +99,26 @@ module dory_bank_queue
   // which comes from the far end of the strip.
   localparam int READ_WAIT_EDGES = 16;
 
-  logic [4:0] read_wait;
-  logic       read_due;
+  logic read_due;
 
-  assign read_due = read_wait == 5'(READ_WAIT_EDGES);
   assign read_taken = read_request && !launch_free && (!occupied || read_due);
   assign pop = occupied && !launch_free && !read_due;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !read_request || read_taken) begin
-      read_wait <= '0;
-    end else if (!launch_free && !read_due) begin
-      read_wait <= read_wait + 5'd1;
+  // only bank 0 serves reads
+  if (BANK == 0) begin : g_read_wait
+    logic [4:0] read_wait;
+
+    assign read_due = read_wait == 5'(READ_WAIT_EDGES);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !read_request || read_taken) begin
+        read_wait <= '0;
+      end else if (!launch_free && !read_due) begin
+        read_wait <= read_wait + 5'd1;
+      end
     end
+  end else begin : g_no_read
+    assign read_due = 1'b0;
   end
 
   always_ff @(posedge clk) begin
