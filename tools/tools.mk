@@ -72,6 +72,8 @@ prove_layout = mkdir -p $(2) && \
 cts_skew_bound = -max_skew $(1)
 # after detailed routing: repair on extracted wires, to ROUTED_SETUP_MARGIN and ROUTED_HOLD_MARGIN
 ROUTED_REPAIR_TCL := $(abspath tools/routed_repair.tcl)
+# ahead of detailed routing: a routed base takes on the netlist ECO_NETLIST (the top's ECO)
+ECO_LAYOUT_TCL := $(abspath tools/eco_layout.tcl)
 # procedure keep_nets_on_layers, for a level's hooks that give nets their routing layers
 export NET_LAYERS_TCL := $(abspath tools/net_layers.tcl)
 
