@@ -38,7 +38,7 @@ PIN_TRACK_UM := 0.048
 BANK_METRICS_LAYOUT ?= $(BANK_RESULTS)/6_final.odb
 BANK_FLOORPLAN_LAYOUT ?= $(BANK_RESULTS)/2_floorplan.odb
 TOP_METRICS_LAYOUT ?= $(TOP_RESULTS)/6_final.odb
-TOP_FLOORPLAN_LAYOUT ?= $(TOP_RESULTS)/2_floorplan.odb
+TOP_FLOORPLAN_LAYOUT ?= $(TOP_STAGE_RESULTS)/2_floorplan.odb
 bank_metric_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(cell_lefs) $(sram_lefs)
 top_metric_lefs = $(bank_metric_lefs) $(BANK_LEF)
 # $(call layout_input,LAYOUT,LEFS)

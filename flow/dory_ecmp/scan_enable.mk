@@ -1,9 +1,10 @@
 # own check of the top's scan enable tree against the limits it is built to
 .PHONY: top-scan-enable-check top-scan-enable-check-bad
 SCAN_ENABLE_TCL := flow/dory_ecmp/scan_enable.tcl
-TOP_SCAN_ENABLE_STAGE ?= 4_cts
+# An ECO adds flops to the tree's leaves, so there the check reads the final layout.
+TOP_SCAN_ENABLE_STAGE ?= $(if $(filter 1,$(TOP_ECO)),6_final,4_cts)
 
-top-scan-enable-check: $(TOP_RESULTS)/$(TOP_SCAN_ENABLE_STAGE).odb $(SCAN_ENABLE_TCL)
+top-scan-enable-check: $(call top_stage_db,$(TOP_SCAN_ENABLE_STAGE)) $(SCAN_ENABLE_TCL)
 	mkdir -p $(TOP_BUILD)
 	env LAYOUT_DB=$< SCAN_ENABLE_TCL=$(SCAN_ENABLE_TCL) \
 	  $(call layout_script,scripts/check_scan_enable.tcl,$(TOP_BUILD)/check_scan_enable.log)
