@@ -70,6 +70,11 @@ top, run 67, lane bands    0b7e86e   global route -24.1      n/a        +8.5    
 top, make signoff, run 68  27114d6   sign-off     +20.6      0          +11.5          82 tracks        0 DRC     14,496 um2              dory_ecmp_signoff
 top, make signoff, 1.2     a581df2   sign-off     +14.4      0          +4.1           2,581 tracks     0 DRC     14,478 um2              dory_ecmp_signoff
 partition, make signoff 10 a581df2   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, run 70, mended RTL    44b5e6d   global route n/a        n/a        n/a            57,271 tracks    n/a       n/a                     dory_ecmp_route
+top, run 71, local select  44b8dcb   GDS          -74.5 rp.  -2,982     +16.0 rp.      2,224 tracks     0 router  n/a                     dory_ecmp_route
+top, run 72, bank 0 count  7fb8310   global route -109.0     -32,277    n/a            4,462 tracks     n/a       n/a                     dory_ecmp_route
+top, run 73, 1.2 RTL here  525366f   GDS          +31.5 rp.  0          +16.1 rp.      1,663 tracks     0 router  n/a                     dory_ecmp_route
+top, run 74, ECO of 72     df4a84b   GDS          +30.6 rp.  0          +16.1 rp.      base's           0 router  n/a                     dory_ecmp_route
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -119,3 +124,9 @@ partition limits of e61329f, run 64 on its placement and tree with the flow of 0
 route on, runs 65 to 67 placed anew with that flow and one change each, and stopped after global route
 (their overflow is that of the route at the end of the stage). Run 69 is the make signoff of a581df2, on which release 1.2 rests;
 its layouts repeat run 60's.
+
+Runs 70 to 74 were made on a new machine, in the main build and scratch copies of its partition. Runs
+70 to 72 laid the mended RTL out from the first stage (run 70 stopped in global route, run 72 in
+detailed routing), run 73 laid release 1.2's RTL out with the same flow, and run 74 brought run 72's
+netlist into run 73's routed database by the ECO of 681187d; their overflow is that after the global
+route's repairs, and run 74 keeps its base's global route.
