@@ -244,8 +244,9 @@ top-paths: $(TOP_STAGE_BUILD)/3_place.def
 # equivalence of the latest placed or routed netlist with the RTL, the partition a black box proved on its own
 .PHONY: top-eq
 TOP_EQ ?= $(BUILD)/eq/top
-TOP_EQ_STAGE ?= $(or $(lastword $(basename $(notdir $(wildcard \
-  $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb))))),3_place)
+# An ECO's own database starts at detailed routing, so there the check reads the final layout.
+TOP_EQ_STAGE ?= $(if $(filter 1,$(TOP_ECO)),6_final,$(or $(lastword $(basename $(notdir $(wildcard \
+  $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb))))),3_place))
 top-eq: $(TOP_RESULTS)/$(TOP_EQ_STAGE).odb $(TOP_SYNTH)/dory_ecmp.v
 	$(call prove_layout,dory_ecmp,$(TOP_EQ),$<,$(TOP_RTL),$(TOP_SYNTH),$(slow_libs),clk hclk,ecmp_bank,scan_en,scan_out)
 

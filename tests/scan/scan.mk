@@ -2,7 +2,7 @@
 
 SCAN_BUILD ?= $(BUILD)/scan
 BANK_SCAN_DB ?= $(BANK_RESULTS)/6_final.odb
-TOP_SCAN_DB ?= $(TOP_RESULTS)/3_place.odb
+TOP_SCAN_DB ?= $(TOP_RESULTS)/$(if $(filter 1,$(TOP_ECO)),6_final,3_place).odb
 PYTHON ?= python3
 
 SCAN_BANK := $(SCAN_BUILD)/bank
