@@ -467,7 +467,9 @@ writable one. Only core accesses cross the bridge.
        launch-free, or under lookup load on bank 0 the 17th edge that is not
        launch-free, within 23 core cycles of the read reaching the queue. Then
        the round trip of the read through bank 0. AHB reads go ahead of the
-       rebalancer's.
+       rebalancer's. The testbench measured 11 wait states with bank 0 idle and
+       16 with two lookups to bank 0 in every beat (make signoff of b1c2607,
+       run 75).
 
 ``STATUS.core_ready`` is the top's initialization status synchronized into
 ``hclk``, and reads 1 two to three ``hclk`` cycles after ``req_ready`` first

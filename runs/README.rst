@@ -75,6 +75,8 @@ top, run 71, local select  44b8dcb   GDS          -74.5 rp.  -2,982     +16.0 rp
 top, run 72, bank 0 count  7fb8310   global route -109.0     -32,277    n/a            4,462 tracks     n/a       n/a                     dory_ecmp_route
 top, run 73, 1.2 RTL here  525366f   GDS          +31.5 rp.  0          +16.1 rp.      1,663 tracks     0 router  n/a                     dory_ecmp_route
 top, run 74, ECO of 72     df4a84b   GDS          +30.6 rp.  0          +16.1 rp.      base's           0 router  n/a                     dory_ecmp_route
+top, make signoff, 1.3     b1c2607   sign-off     +14.4      0          +3.6           2,230 tracks     0 DRC     14,476 um2              dory_ecmp_signoff
+partition, make signoff 11 b1c2607   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -130,3 +132,5 @@ Runs 70 to 74 were made on a new machine, in the main build and scratch copies o
 detailed routing), run 73 laid release 1.2's RTL out with the same flow, and run 74 brought run 72's
 netlist into run 73's routed database by the ECO of 681187d; their overflow is that after the global
 route's repairs, and run 74 keeps its base's global route.
+Run 75 is the make signoff of b1c2607, on which release 1.3 rests: its top is the ECO of the mended
+netlist into the base that repeats run 69's layout, and its overflow is that base's.

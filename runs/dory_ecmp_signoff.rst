@@ -485,3 +485,57 @@ fast; insertion 563.4 and 345.0 ps; flat skew 107.2 and 72.2 ps; hold cells 4.23
 flat, 3.61% of the partition; no partition budget miss in the eight placements; scan shift 40 of 40;
 the four-state run. The only open item of the command is the mutants' ``tool:`` row; the global
 route's overflow is the project's open row (``signoff/pending``).
+
+Run 75: make signoff on b1c2607, release 1.3
+--------------------------------------------
+
+``make signoff SIGNOFF_RECORD=1`` on a clean checkout of b1c2607 took 86 minutes. The top's base, the
+release RTL rebuilt from the reversed patch, repeated run 69's global route (2,581 tracks at the first
+route, 2,230 after the repairs, +11.9 ps); the ECO then brought the mended netlist into its routed
+database (33 gates and 6 flops in, 10 cells out, 96,345 of 96,791 cells in place, the new flops into
+chains 32 to 37, no leaf of the scan-enable tree to ease), the detailed route ended with no violation,
+and the routed repair went from -68.4 ps and -8.1 ps hold to +31.8 ps and +16.0 ps. A build of the
+same commit in another folder before it gave the same final DEF. The partition passed its whole
+sign-off with release 1.2's figures. The top:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 2.1089 % (at most 2.3), 14.8 mV at u_bank7 (515.424, 76.944)
+           drop/VSS: 2.1046 % (at most 2.3), 14.7 mV at u_bank5 (249.515, 78.72)
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  levels       1 of 1 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dory_ecmp (not signed off): 28 passed; open: mutants; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+Setup +14.4 ps (bank 6's result-valid return register to its landing clock gate), hold +3.6 ps at the
+fast corner (``req_key[403]`` to its port register), power 767.61 mW (partitions 736.96 mW, the top's
+own cells 30.65 mW), cell area 14,476 um2, wire length 1.281 m, 83,013 timed endpoints, 14 exceptions.
+The testbench's runs took 46 s, against 40 s that the command's help asks for all runs together; the
+two new tests added about 8 s in a standalone build. Lines are covered in full and 99.5% of branches:
+the two left are the bridge's, the fabric side's wait for a stale acknowledge before it raises a
+request, which by the handshake's timing no legal clocking reaches (the core side drops its
+acknowledge within a core cycle of the fabric reset's assertion, two fabric cycles before the first
+request can rise), and the core side's cut of an operation when the fabric reset arrives in the one
+cycle between completion and acknowledge, which the bench's resets do not hit.
+
+The project's own checks all passed: flat setup +13.2 ps, flat hold +23.6 ps slow and +15.2 ps fast;
+insertion 563.4 and 346.4 ps; flat skew 107.2 and 73.7 ps; hold cells 4.16% of the top, 3.80% flat,
+3.61% of the partition; SLVT 15.0% of the top's cells; no partition budget miss in the eight placements
+(least margin 31.9 ps in both modes); scan shift 40 of 40 with chains 32 and 38 at 2,740 flops and 33
+to 37 at 2,741; the scan-enable tree on the final layout (largest leaf 26.8 um); the four-state run.

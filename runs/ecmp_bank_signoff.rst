@@ -152,3 +152,12 @@ unchanged, and ``make signoff SIGNOFF_RECORD=1`` on a clean checkout of a581df2 
 27 checks (the record written anew, so not compared): setup +11.0 ps, hold +14.8 ps, power 92.12 mW
 (85.81 mW of SRAM, against 139.78 mW before), drop 0.313% (2.19 mV) against 0.7%, cell area
 3,391.9 um2 and wire 287,690 um; ``runs/signoff.csv`` holds these figures.
+
+make signoff on b1c2607, release 1.3 (run 75)
+---------------------------------------------
+
+The partition's RTL, constraints and flow are unchanged. ``make signoff SIGNOFF_RECORD=1`` on a clean
+checkout of b1c2607 built it again and gave SIGNOFF PASS with 27 checks and release 1.2's figures:
+setup +11.0 ps, hold +14.8 ps, power 92.12 mW of which 85.81 mW SRAM, drop 0.313%, cell area
+3,391.9 um2, mutants 29 of 30 and 18 of 20, coverage 100% of lines and branches; ``runs/signoff.csv``
+holds them.

@@ -2,19 +2,19 @@ name,figure,value
 dory_ecmp,bench_lookups_per_cycle,3.974
 dory_ecmp,bench_rewrite_latency_cycles,4
 dory_ecmp,bench_uncontended_latency_cycles,15
-dory_ecmp,cell_area_um2,14477.8
+dory_ecmp,cell_area_um2,14476.1
 dory_ecmp,core_area_um2,215467
 dory_ecmp,die_area_um2,221838
 dory_ecmp,excepted_endpoints,1240
 dory_ecmp,exceptions,14
-dory_ecmp,hold_slack_ns,0.004128
+dory_ecmp,hold_slack_ns,0.003577
 dory_ecmp,max_delays_ns,0.709
 dory_ecmp,period_ns,0.709
-dory_ecmp,power_mw,767.582
-dory_ecmp,setup_slack_ns,0.014444
-dory_ecmp,synth_cells,59141
-dory_ecmp,timed_endpoints,82989
-dory_ecmp,wire_length_um,1.27774e+06
+dory_ecmp,power_mw,767.609
+dory_ecmp,setup_slack_ns,0.014408
+dory_ecmp,synth_cells,59583
+dory_ecmp,timed_endpoints,83013
+dory_ecmp,wire_length_um,1.28056e+06
 ecmp_bank,bench_lookups_per_cycle,3.974
 ecmp_bank,bench_rewrite_latency_cycles,4
 ecmp_bank,bench_uncontended_latency_cycles,15
