@@ -53,8 +53,9 @@ check-bank-layout:
 
 # Sign-off: both levels from a clean checkout to GDS, the whole sign-off of each level, then the project's own
 # checks of what the command does not measure. Every step runs, and the target fails if any of them failed.
+# The top is signed off with the ECO's configuration while it is an ECO (TOP_ECO, flow/dory_ecmp/top.mk).
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := bank-final bank-views bank-budget-views bank-eq top-final top-eq views
+SIGNOFF_STEPS := bank-final bank-views bank-budget-views bank-eq top-final $(TOP_SIGNOFF_STEPS) top-eq views
 SIGNOFF_SCRIPTS := bank-metrics top-metrics flat-timing partition-budgets top-scan-enable-check bank-scan-shift top-scan-shift \
   x-check
 # SIGNOFF_RECORD=1 renews runs/signoff.csv with both levels' figures, for a release.
@@ -66,8 +67,9 @@ signoff:
 	failed=""; \
 	$(SIGNOFF) run signoff/ecmp_bank.toml $(signoff_record) --out $(SIGNOFF_OUT)/ecmp_bank > $(SIGNOFF_OUT)_ecmp_bank.log 2>&1 || failed="$$failed ecmp_bank"; \
 	tail -1 $(SIGNOFF_OUT)_ecmp_bank.log; \
-	$(SIGNOFF) run signoff/dory_ecmp.toml $(signoff_record) --out $(SIGNOFF_OUT)/dory_ecmp > $(SIGNOFF_OUT)_dory_ecmp.log 2>&1 || failed="$$failed dory_ecmp"; \
-	tail -1 $(SIGNOFF_OUT)_dory_ecmp.log; \
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF_NAME).toml $(signoff_record) --out $(SIGNOFF_OUT)/$(TOP_SIGNOFF_NAME) \
+	  > $(SIGNOFF_OUT)_$(TOP_SIGNOFF_NAME).log 2>&1 || failed="$$failed $(TOP_SIGNOFF_NAME)"; \
+	tail -1 $(SIGNOFF_OUT)_$(TOP_SIGNOFF_NAME).log; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) -j1 $$step TOP_SCAN_DB=$(TOP_RESULTS)/6_final.odb || failed="$$failed $$step"; \
 	done; \

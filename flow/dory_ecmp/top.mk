@@ -42,6 +42,9 @@ TOP_STAGE_BUILD := $(if $(filter 1,$(TOP_ECO)),$(TOP_BASE_BUILD),$(TOP_BUILD))
 TOP_STAGE_RESULTS := $(if $(filter 1,$(TOP_ECO)),$(TOP_BASE_RESULTS),$(TOP_RESULTS))
 # the number of flops that the edit adds (bank 0's read wait count and the bridge's cut flag)
 TOP_ECO_NEW_FLOP_COUNT := 6
+# The top's sign-off: an ECO has its own configuration, which compares the layout with its base's.
+TOP_SIGNOFF_NAME := $(if $(filter 1,$(TOP_ECO)),dory_ecmp_eco,dory_ecmp)
+TOP_SIGNOFF_STEPS := $(if $(filter 1,$(TOP_ECO)),top-eco-start)
 
 $(TOP_SYNTH)/dory_ecmp.v $(TOP_BASE_SYNTH)/dory_ecmp.v $(TOP_ECO_BUILD)/scan.map $(TOP_ECO_BUILD)/dory_ecmp.v \
   $(foreach results,$(TOP_RESULTS) $(TOP_BASE_RESULTS),$(addprefix $(results)/,3_place.odb 4_cts.odb 5_1_grt.odb)) \
@@ -82,11 +85,13 @@ TOP_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE))
 # and tree on the partition's own views, as in run 54, and the repairs from global route on against
 # the budgets left no budget miss (run 57).
 TOP_BUDGET_STAGES ?= grt route finish
+# the hook after detailed routing: the routed repair, which the ECO's route stage wraps
+TOP_POST_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 # $(call top_flow,STAGE[,PREFIX[,MORE]]) runs a stage of the flow of TOP (default) or TOP_BASE
 top_flow = $(call place_and_route,dory_ecmp,flow/dory_ecmp/config.mk,$($(or $(2),TOP)_FLOW), \
   $($(or $(2),TOP)_SYNTH)/dory_ecmp.v,$(TOP_SDC), \
   DONT_USE_CELLS='$(TOP_DONT_USE)' CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(call cts_skew_bound,30)' \
-  POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_TCL) LAYER_PARASITICS_FILE=$(WIRE_ESTIMATES_TCL) \
+  POST_DETAIL_ROUTE_TCL=$(TOP_POST_ROUTE_TCL) LAYER_PARASITICS_FILE=$(WIRE_ESTIMATES_TCL) \
   $(if $(filter $(1),$(TOP_BUDGET_STAGES)),BANK_BUDGET_VIEWS=1) $(3) $(1))
 
 # The flow's own make does not see the hooks, so a stage's results are cleared before it is run again.
@@ -145,15 +150,24 @@ $(TOP_ECO_BUILD)/dory_ecmp.v: $(TOP_SYNTH)/dory_ecmp.v $(TOP_ECO_BUILD)/scan.map
 	@grep "^eco netlist" $(TOP_ECO_BUILD)/netlist.log
 
 # The base's routed database, before fill, stands as the global route of the ECO's route stage, whose
-# hook brings the netlist in before detailed routing and the routed repair.
+# hook brings the netlist in before detailed routing and the routed repair. The base's cells are held
+# in place and size from before the netlist comes in until the routed repair is done.
 $(TOP_RESULTS)/5_route.odb: $(TOP_ECO_BUILD)/dory_ecmp.v $(TOP_BASE_RESULTS)/5_route.odb $(ECO_LAYOUT_TCL) \
-    flow/dory_ecmp/eco_stitch.tcl $(ROUTED_REPAIR_TCL)
+    flow/dory_ecmp/eco_stitch.tcl flow/dory_ecmp/eco_hold.tcl flow/dory_ecmp/eco_route_end.tcl $(ROUTED_REPAIR_TCL)
 	rm -rf $(TOP_FLOW) && mkdir -p $(TOP_RESULTS)
 	cp -p $(TOP_BASE_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.odb
 	cp -p $(TOP_BASE_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
 	$(call top_flow,route,TOP,PRE_DETAIL_ROUTE_TCL=$(ECO_LAYOUT_TCL) ECO_NETLIST=$(abspath $<) \
-	  ECO_STITCH_TCL=$(abspath flow/dory_ecmp/eco_stitch.tcl) \
+	  ECO_STITCH_TCL=$(abspath flow/dory_ecmp/eco_stitch.tcl) ECO_HOLD_TCL=$(abspath flow/dory_ecmp/eco_hold.tcl) \
+	  ECO_ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
 	  -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc)
+# private: the base's stages, if this target remakes them, keep the plain routed repair
+$(TOP_RESULTS)/5_route.odb: private TOP_POST_ROUTE_TCL = $(abspath flow/dory_ecmp/eco_route_end.tcl)
+
+# The ECO's sign-off compares the final layout with the base's routed database, as DEF.
+.PHONY: top-eco-start
+top-eco-start: $(TOP_BASE_BUILD)/5_2_route.def
+$(TOP_BASE_RESULTS)/5_2_route.odb: $(TOP_BASE_RESULTS)/5_route.odb
 
 $(TOP_BUILD)/%.def: $(TOP_RESULTS)/%.odb
 	$(call write_def,$<,$@)
