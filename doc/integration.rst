@@ -29,11 +29,11 @@ most 645 ps from ``clk`` to any flop or SRAM clock pin, and skew is at most
    * - Point
      - Slow corner
      - Fast corner
-     - Measured (make signoff, b1c2607, run 75)
+     - Measured (make signoff, e63c19b, run 78)
    * - ``core_clk`` at the block's port registers, mean
      - 529 ps
      - 318 ps
-     - 519.3 to 553.4 ps (mean 544.3), and 294.9 to 340.9 ps (mean 329.1)
+     - 519.4 to 553.6 ps (mean 544.4), and 295.0 to 341.0 ps (mean 329.2)
    * - ``core_clk`` at every partition clock pin
      - 283 ps
      - 178 ps
@@ -58,8 +58,8 @@ placements. It is the partitions' port-register target less the partition's own
 insertion to its port registers (235.0 ps slow, 129.7 ps fast, partition alone).
 Each bank's stage registers hang on a tap beside its partition's clock pin and
 are padded to its port registers, so hold across the partition boundary sees only
-local skew. Insertion delay reached 563.4 ps at the slow corner against the
-645 ps limit (make signoff, b1c2607, run 75). Bank 0's clock pin is the latest,
+local skew. Insertion delay reached 563.5 ps at the slow corner against the
+645 ps limit (make signoff, e63c19b, run 78). Bank 0's clock pin is the latest,
 3.5 ps inside its tolerance at the slow corner, because the trunk's root net is
 routed round the strip (``runs/dory_ecmp_route.rst``, runs 53 and 55).
 
@@ -109,17 +109,17 @@ in the make signoff of bd322c8 (run 49). The partition keeps
 register to its pin.
 
 The top's side of these budgets was measured flat in all eight placements, at the
-slow and fast corners in both modes (make signoff, b1c2607, run 75), and it meets
+slow and fast corners in both modes (make signoff, e63c19b, run 78), and it meets
 every one of them:
 
 * Input setup, ``func``, slow corner: at most 318.0 ps against 355 ps
   (``u_bank2/req_set[2]``); input hold at least 31.9 ps (fast corner).
-* Output setup, ``func``: the top needs an output at most 292.2 ps after the
-  mean arrival (``u_bank5/res_next_hop[0]``), which leaves 62.8 ps of the 355 ps.
+* Output setup, ``func``: the top needs an output at most 303.2 ps after the
+  mean arrival (``u_bank0/rd_data[10]``), which leaves 51.8 ps of the 355 ps.
 * Output hold: the top needs every output held for no more than 0 ps; the least
-  margin is 35.3 ps in ``func`` and 35.4 ps in ``shift`` (``u_bank6/res_valid``,
-  fast corner).
-* ``shift`` setup: the scan ports take at most 2,629.1 ps in and 2,652.2 ps out
+  margin is 35.3 ps in ``func`` (``u_bank6/res_valid``) and 9.0 ps in ``shift``
+  (``u_bank3/scan_out[2]``), both at the fast corner.
+* ``shift`` setup: the scan ports take at most 2,625.7 ps in and 2,603.7 ps out
   against 3.0 ns.
 
 The top meets the budgets, not only flat timing, because its flow repairs from
@@ -211,8 +211,8 @@ The block has 40 scan chains, each with its own input and output pin on the
 north edge. Chains 0 to 31 are the four chains of each partition, 32 to 38 the
 top's core-clock chains and 39 its fabric-clock chain, so no chain crosses
 between clocks. The lengths below were traced from the routed netlists of both
-levels (make signoff, b1c2607, run 75). The ECO of release 1.3 added one flop to
-each of chains 32 to 37.
+levels (make signoff, e63c19b, run 78). The top's ECO adds one flop to each of
+chains 32 to 37.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -402,8 +402,8 @@ Measured figures
 The block is not signed off: the partition passes its whole sign-off, and the
 top's sign-off is open on the items listed in ``signoff/pending``. The figures
 below come from the run of ``make signoff`` on a clean checkout of commit
-b1c2607 (run 75, release 1.3, whose top is release 1.2's layout with the mended
-netlist brought in by an ECO); flat figures are the project's own checks across both levels
+e63c19b (run 78, release 1.4, whose top is release 1.2's layout with the mended
+netlist brought in by an ECO, signed off with the ECO's own configuration); flat figures are the project's own checks across both levels
 with extracted parasitics, the rest are the sign-off command's. Timing rests on
 the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
 
@@ -422,25 +422,25 @@ the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
      - +23.6 ps slow, +15.2 ps fast (met)
    * - Setup and hold of the top, sign-off
      - no violation
-     - setup +14.4 ps, hold +3.6 ps in both modes (met)
+     - setup +14.4 ps, hold +3.8 ps in both modes (met)
    * - Partition port budgets and latency targets, all eight placements
      - no miss
-     - no miss; least margin 31.9 ps in both modes (met)
+     - no miss; least margin 31.9 ps in ``func``, 9.0 ps in ``shift`` (met)
    * - Insertion delay, ``clk`` to any clock pin
      - at most 645 ps
-     - 563.4 ps slow, 346.4 ps fast (met)
+     - 563.5 ps slow, 348.6 ps fast (met)
    * - Skew, flat across every partition instance and the top
      - at most 120 ps
-     - 107.2 ps slow, 73.7 ps fast (met); 83.4 ps in each partition
+     - 107.2 ps slow, 75.8 ps fast (met); 83.4 ps in each partition
    * - Clock-pin slew, typical corner
      - at most 60 ps
      - met in both modes
    * - Hold buffers
      - under 7% of cell area
-     - 4.16% of the top's, 3.80% flat, 3.61% of the partition's (met)
+     - 4.22% of the top's, 3.82% flat, 3.61% of the partition's (met)
    * - SLVT cells
      - at most 25% of cells
-     - 15.0% of the top's, 16.1% of the partition's (met)
+     - 13.9% of the top's, 16.1% of the partition's (met)
    * - Static IR drop, partition and top
      - 0.7% and 2.3% per rail
      - 0.313% in the partition; 2.11% on VDD and 2.10% on VSS at the top (met),
@@ -449,7 +449,7 @@ the SRAMs' typical-only views, derated by 10%, so it remains an estimate.
    * - Power, typical corner
      - none
      - 767.6 mW, the eight partitions at 92.1 mW each included (85.8 mW of it
-       SRAM power), the top's own cells 30.6 mW
+       SRAM power), the top's own cells 30.7 mW
    * - Die outline
      - near 1.8:1, fixed at RTL freeze
      - 632.016 x 351.000 um (1.80:1)
@@ -459,7 +459,7 @@ its own: the partition from its supply pins and the top from the bumps to the
 partition pins. The 3% per rail of the specification is split 0.7% to the
 partition and 2.3% to the top (specification, section IR drop).
 
-.. list-table:: Reference arrivals in the delivered constraints (``func``, make signoff, b1c2607, run 75)
+.. list-table:: Reference arrivals in the delivered constraints (``func``, make signoff, e63c19b, run 78)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -467,18 +467,18 @@ partition and 2.3% to the top (specification, section IR drop).
      - ``core_clk``, early and late
      - ``fabric_clk``, early and late
    * - slow
-     - 493.2 and 570.4 ps
+     - 493.3 and 570.7 ps
      - 103.7 and 122.7 ps
    * - typical
-     - 370.6 and 428.4 ps
+     - 371.4 and 427.8 ps
      - 79.2 and 92.6 ps
    * - fast
-     - 304.3 and 347.3 ps
+     - 303.0 and 348.9 ps
      - 65.8 and 76.7 ps
 
 Each file names its own reference registers in its first lines, the ``shift``
 files as well.
 
-The flat skew at the slow corner is the top's latest register (563.4 ps) against
-the partitions' SRAM clock pins (456.2 ps); the top's own registers span 61.4 ps,
-and each partition 83.4 ps, SRAM pins included (run 75).
+The flat skew at the slow corner is the top's latest register (563.5 ps) against
+the partitions' SRAM clock pins (456.2 ps); the top's own registers span 61.5 ps,
+and each partition 83.4 ps, SRAM pins included (run 78).

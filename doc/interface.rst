@@ -468,8 +468,8 @@ writable one. Only core accesses cross the bridge.
        launch-free, within 23 core cycles of the read reaching the queue. Then
        the round trip of the read through bank 0. AHB reads go ahead of the
        rebalancer's. The testbench measured 11 wait states with bank 0 idle and
-       16 with two lookups to bank 0 in every beat (make signoff of b1c2607,
-       run 75).
+       16 with two lookups to bank 0 in every beat (make signoff of e63c19b,
+       run 78).
 
 ``STATUS.core_ready`` is the top's initialization status synchronized into
 ``hclk``, and reads 1 two to three ``hclk`` cycles after ``req_ready`` first

@@ -64,8 +64,8 @@ Ports, registers and handshakes are given in the interface specification.
      - 4 cycles
      - measured, ``rewrite_latency_cycles`` of the rebalance run, limit 5
 
-The measured figures are those of the project testbench in the sign-off of release 1.3
-(make signoff of b1c2607, run 75).
+The measured figures are those of the project testbench in the sign-off of release 1.4
+(make signoff of e63c19b, run 78).
 
 Lookup path
 ===========
@@ -492,7 +492,7 @@ at most one in four is launch-free, and a pass's reads take at most 184 core
 cycles a group (23,552 for the 128 groups) beside its compares and writes. With
 two lookups to bank 0 in every beat, the testbench measured a pass over the 128
 groups with one dead word at 21,621 core cycles (run same_set,bank0_load, make
-signoff of b1c2607, run 75). The rebalancer keeps up to eight reads in flight and an AHB
+signoff of e63c19b, run 78). The rebalancer keeps up to eight reads in flight and an AHB
 read can come beside them, so the queue that records the owner of each read in
 flight holds 16. As the words return, the rebalancer compares their buckets with
 the down list, two buckets a cycle. It then computes the new words one at a time
@@ -1081,7 +1081,7 @@ whole block's 1.1 A per rail from the 120 bumps of each rail.
 With that current the drop of release 1.1's layout is 0.313% in the partition, and 2.11% on VDD
 (14.8 mV, at ``u_bank7``) and 2.10% on VSS (14.7 mV, at ``u_bank5``) at the top, against 2.3%: 0.19
 points of margin, and 2.42% at most for a cell inside a partition against the 3% (run 63 of the
-top-level sign-off record; the make signoffs of release 1.2 on the same layouts and of release 1.3 on its ECO of them, runs 69 and 75, read the same). With one layer's and its cuts' resistance taken to a thousandth in turn,
+top-level sign-off record; the make signoffs of release 1.2 on the same layouts and of releases 1.3 and 1.4 on ECOs of them, runs 69, 75 and 78, read the same). With one layer's and its cuts' resistance taken to a thousandth in turn,
 the top's VDD drop fell to 1.75% without M9, 1.60% without M8, 1.41% without M7 and 0.81% without M6
 and the partition pins, so the partitions' straps and the M7 mesh that joins them carry most of it.
 

@@ -77,6 +77,10 @@ top, run 73, 1.2 RTL here  525366f   GDS          +31.5 rp.  0          +16.1 rp
 top, run 74, ECO of 72     df4a84b   GDS          +30.6 rp.  0          +16.1 rp.      base's           0 router  n/a                     dory_ecmp_route
 top, make signoff, 1.3     b1c2607   sign-off     +14.4      0          +3.6           2,230 tracks     0 DRC     14,476 um2              dory_ecmp_signoff
 partition, make signoff 11 b1c2607   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
+top, run 76, 1.3 vs base   b1c2607   frozen check n/a        n/a        n/a            base's           n/a       448 placement changes   dory_ecmp_route
+top, run 77, ECO held      e63c19b   GDS          +30.1 rp.  0          +16.0 rp.      base's           0 router  14,502 um2              dory_ecmp_route
+top, make signoff, 1.4     e63c19b   sign-off     +14.4      0          +3.8           2,230 tracks     0 DRC     14,502 um2              dory_ecmp_signoff
+partition, make signoff 12 e63c19b   sign-off     +11.0      0          +14.8          0 over tracks    0         3,392 um2               ecmp_bank_signoff
 ========================== ========= ============ ========== ========== ============== ================ ========= ======================= ==================
 
 Top runs 11, 24 and 26 were made on working trees between the commits named, with the floorplan
@@ -134,3 +138,7 @@ netlist into run 73's routed database by the ECO of 681187d; their overflow is t
 route's repairs, and run 74 keeps its base's global route.
 Run 75 is the make signoff of b1c2607, on which release 1.3 rests: its top is the ECO of the mended
 netlist into the base that repeats run 69's layout, and its overflow is that base's.
+Run 76 is the ECO's frozen check alone, run on run 75's build; run 77 repeated the ECO's route stage
+with the base's cells held, on a scratch copy of that build, in the main working tree. Run 78 is the
+make signoff of e63c19b, on which release 1.4 rests: its base repeats run 75's, its ECO repeats run 77,
+and the top is signed off with the ECO's configuration.

@@ -161,3 +161,12 @@ checkout of b1c2607 built it again and gave SIGNOFF PASS with 27 checks and rele
 setup +11.0 ps, hold +14.8 ps, power 92.12 mW of which 85.81 mW SRAM, drop 0.313%, cell area
 3,391.9 um2, mutants 29 of 30 and 18 of 20, coverage 100% of lines and branches; ``runs/signoff.csv``
 holds them.
+
+make signoff on e63c19b, release 1.4 (run 78)
+---------------------------------------------
+
+The partition's RTL, constraints and flow are unchanged. ``make signoff SIGNOFF_RECORD=1`` on a clean
+checkout of e63c19b built it again and gave SIGNOFF PASS with 27 checks and the same figures as run 75:
+setup +11.0 ps, hold +14.8 ps, power 92.12 mW, drop 0.313% on VSS and 0.296% on VDD, cell area
+3,391.9 um2, mutants 29 of 30 and 18 of 20, coverage 100% of lines and branches; the record in
+``runs/signoff.csv`` is unchanged.
