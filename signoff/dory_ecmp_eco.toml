@@ -4,7 +4,8 @@
 include = ["signoff/dory_ecmp.toml"]
 
 # The start is the base (the release RTL laid out by the whole flow) as routed, before fill, which is
-# the database that the ECO's route stage takes on the new netlist; OpenSTA's reader needs it as DEF.
+# the database that the ECO's route stage takes on the new netlist. It is given as DEF, since the
+# sign-off command's OpenROAD cannot read the layout program's databases.
 [frozen]
 start = "build/top_base/5_2_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
